@@ -1,0 +1,138 @@
+..
+   ============================================================================
+   design_review.rst : plan review findings and their cover
+   ============================================================================
+
+==============================
+Bayfield-TXU plan review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the statement of work by working concrete
+cases through it. Each finding below gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Test
+names are the testbench runs (``+test=NAME``) and the runs recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R1
+     - critical
+     - A fill into way 1 writes the whole tag word of ways 0 and 1, because the tag macro has no write mask. With a partner tag saved at miss time, fills in reverse order corrupt way 0.
+     - The set's word is read while issue is held, only the victim's half is replaced, and both copies are written with the data.
+     - ``directed``: live partner way during a fill, and two misses of one set filled in reverse order. Pipeline model.
+   * - R2
+     - critical
+     - Both lookups miss in one set in one cycle on a cold cache and pick the same victim and id.
+     - At most one miss-table allocation a cycle. The second lookup parks and looks up again after the next fill.
+     - ``directed``: 512-texel-wide texture. Pipeline model.
+   * - R3
+     - critical
+     - A window slot held until the hit vector returns serves one window every five cycles.
+     - A slot is freed when its last fetch issues. Misses park at the top and replay, so the scheduler never waits for hits.
+     - ``peak`` (one quad a cycle) and ``workload``.
+   * - R4
+     - critical
+     - A newer window with larger groups issues first, takes the first output entry, and its quad leaves ahead of an older one.
+     - Entries are allocated in beat order and beats leave in order.
+     - ``directed``: groups 1, 1, 2, 2 ahead of 3, 3, with the order check.
+   * - R5
+     - critical
+     - Counting and ranking 32 groups inside the select loop takes about 1.1 ns.
+     - The merger sorts groups by size when the window is built. The loop takes the first pending groups with one size compare.
+     - Placed timing of the loop at SS with 10% of the period to spare (runs/).
+   * - R6
+     - major
+     - 8 output entries cover only 8 of the 9 cycles from allocation to the free reaching the scheduler.
+     - 10 entries, sized from the whole loop.
+     - ``peak``.
+   * - R7
+     - major
+     - The throughput holds only at 16 taps and 1:1 scale, and a choice by area alone would take 8 taps.
+     - The cycle model gives the rate at 8, 16 and 24 taps, and the window is chosen by rate first.
+     - Cycle model figures and ``workload``.
+   * - R8
+     - major
+     - Two windows issue together and their texels reach the return stage for two beats in one cycle.
+     - Two lane-to-slot sets and two write ports into the output queue.
+     - ``directed``: two windows in one issue cycle.
+   * - R9
+     - major
+     - The unit estimates leave out storage and the SRAM hold buffers.
+     - Estimates count storage. The first synthesis gives the count, and the floorplan leaves room for hold buffers.
+     - Cells per unit at the first synthesis (runs/).
+   * - R10
+     - major
+     - Fills outstanding across a core reset land on reused ids.
+     - The L1 discards outstanding requests on a core reset, and a fill whose id names no pending way is dropped.
+     - ``directed`` and ``reset_core``.
+   * - R11
+     - major
+     - The toggle write strobe repeats a write after a core reset and invents one after an AXI reset.
+     - While either domain is in reset, the core's copy follows the toggle and the strobe is masked.
+     - ``reset_core``, ``reset_axi`` and ``registers``.
+   * - R12
+     - major
+     - A descriptor behind a clock gate keeps its value through a core reset, because the gate's enable is 0 in reset.
+     - The synchronized reset is ORed into every clock gate's enable.
+     - ``reset_core`` and the four-state reset simulation.
+   * - R13
+     - major
+     - An IR split of 2.0% and 1.0% does not close with point sources at 1.9 W/mm2.
+     - 2.5% for the top and 0.5% for the partition, with bumps modelled as points over their pads.
+     - IR drop at both levels in sign-off.
+   * - R14
+     - minor
+     - Slots that free out of order let younger beats fill the output queue while the oldest beat waits.
+     - Windows are admitted and entries allocated in order.
+     - Pipeline model (deadlock) and ``directed``.
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below. Each is entered with the
+state of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - S1
+     - critical
+     - A window with groups of 2, 2, 1 and 1 loses every head compare to newer windows with groups of 3. They take the other nine entries and the unit hangs.
+     - An entry is needed before any fetch issues, and entries go in beat order, so a younger window without an entry cannot issue ahead of an older one that holds one.
+     - ``directed``: 2, 2, 1, 1 ahead of ten windows of 3, 3.
+   * - S2
+     - critical
+     - A quad with pixel mask 0 has windows without fetches, which never free their slot, and the unit hangs.
+     - A window without fetches retires once it holds an entry, and an entry with an empty fetch mask is complete at once.
+     - ``directed``: masks 0 on a bilinear and a trilinear quad.
+   * - S3
+     - major
+     - The top's IR analysis carries no load for the partition.
+     - Open: the partition's power from its own run is to be entered as a load on its supply pins in the top's analysis.
+     - Not built yet.
+   * - S4
+     - major
+     - A descriptor rewritten in two writes while accepted quads wait gives a mix of old and new bases.
+     - Writes collect in a shadow. The size write holds new quads until address generation is empty, then commits all words.
+     - ``directed``: rewrite behind misses.
+   * - S5
+     - major
+     - Cached texels cannot be invalidated without a core reset.
+     - Open: an invalidate control with a drain rule between the levels is not in this revision.
+     - Not built yet.

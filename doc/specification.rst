@@ -1,0 +1,500 @@
+..
+   ============================================================================
+   specification.rst : Bayfield-TXU design specification
+   ============================================================================
+
+=====================================
+Bayfield-TXU design specification
+=====================================
+
+1. Design
+=========
+
+Bayfield-TXU is the trilinear optimization and texel cache unit of a
+texture sampler. It accepts one quad of four pixels a cycle, computes one
+level of detail (LOD) for the quad, forms the bilinear tap addresses at one
+or two mip levels, folds taps that share a 64-bit bank word into one fetch,
+and reads up to eight words a cycle from a 32 KB, 16-bank, four-way texel
+cache. Texels leave towards the filter with their weights, one beat of 16
+taps for each mip level that the quad samples. Misses go to the L1 as
+48-bit line requests, and 512-bit lines return under credits. Configuration
+is written over AXI4-Lite.
+
+The block is built in ASAP7 for a core clock of 1.0 GHz. Timing is signed
+off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at FF.
+The ports, fields and registers are specified in the Bayfield-TXU interface
+specification. This document gives the function, the pipeline and the
+physical plan.
+
+1.1 Levels
+----------
+
+The block has two levels. The front end ``txu_front`` is a hardened
+partition. The top ``bayfield_txu`` holds the partition, the 20 SRAM
+macros and the cache back end.
+
+The following table lists the units.
+
+=====================  ===================  =======  ==================================================
+Unit                   Module               Level    Function
+=====================  ===================  =======  ==================================================
+LOD                    ``txu_lod``          front    derivatives, log2, bias and clamp, collapse test
+Address generator      ``txu_addrgen``      front    texel coordinates, wrap, tile and word, weights
+Footprint merger       ``txu_merge``        front    all-pairs compare, fetches, line groups by size
+Tap scheduler          ``txu_sched``        front    4 window slots, select loop, entry allocation
+Configuration          ``txu_regfile``      front    descriptors, control and status
+Tag lookup             ``txu_tags``         top      two lookups a cycle, hit, victim, tag write
+Bank crossbar          ``txu_bank_xbar``    top      8 lanes to 16 banks, fill writes
+Data banks             ``txu_banks``        top      16 ``fakeram_256x64`` behind ``txu_sram_data``
+Return crossbar        ``txu_return_xbar``  top      16 banks to 8 lanes, two lane-to-slot sets
+Output queue           ``txu_outq``         top      10 beat entries, in order to the filter port
+Miss control           ``txu_miss``         top      miss table, replay buffer, request port
+Fill control           ``txu_fill``         top      2-entry fill buffer, credits, issue hold, write
+AXI4-Lite slave        ``txu_axi``          top      ``axi_clk`` domain, register access
+=====================  ===================  =======  ==================================================
+
+Cells that are not inferred stand behind wrappers: ``txu_sram_data``,
+``txu_sram_tag``, ``txu_clock_gate`` and ``txu_reset_sync``.
+
+2. Cache organization
+=====================
+
+A line is one 4x4 tile of RGBA8 texels, 64 bytes, held as eight 64-bit
+words. Byte addresses are 45 bits wide, so a line address has 39 bits.
+Word ``w`` of a line holds texel row ``w[2:1]`` of the tile, columns
+``2*w[0]`` (bits 31:0) and ``2*w[0]+1`` (bits 63:32).
+
+The cache has 128 sets of four ways. The mapping is given in the following
+table.
+
+=============================  ==========================================
+Item                           Rule
+=============================  ==========================================
+set                            line address bits 6:0
+tag                            line address bits 38:7 (32 bits)
+data bank of word ``w``        ``{set[0], w}``, one of 16
+entry in that bank             ``{set[6:1], way}``, one of 256
+tag macro of a way             ways 0 and 1 in macro A, ways 2 and 3 in B
+tag word                       ``{tag of odd way, tag of even way}``
+valid, pending, pseudo-LRU     flip-flops
+=============================  ==========================================
+
+Tags are held twice, in copies 0 and 1, so that two lookups can be made a
+cycle. Lookup 0 reads copy 0 and lookup 1 reads copy 1. Each copy is two
+``fakeram7_128x64`` macros, addressed by set.
+
+Tiles are stored row-major within a mip level. Horizontally adjacent
+tiles therefore fall into opposite bank halves.
+
+3. Texture arithmetic
+=====================
+
+This section defines every value bit for bit. The reference model in
+``model/`` follows it, and the testbench checks it.
+
+3.1 Descriptor
+--------------
+
+A descriptor holds the line address ``base`` of level 0 (39 bits), the
+base-2 logarithms ``wl`` and ``hl`` of the level-0 width and height in
+texels (0 to 15 each), and the index ``last`` of the last mip level (0 to
+15). Level ``m`` has the sizes ``wl(m) = max(wl - m, 0)`` and
+``hl(m) = max(hl - m, 0)``, and ``tx(m) = max(wl - m - 2, 0)`` and
+``ty(m) = max(hl - m - 2, 0)`` are the logarithms of its size in tiles. A
+level smaller than a tile occupies the top left of one tile.
+
+Levels are stored one after another::
+
+   level_base(m) = base + sum over i < m of 2^(tx(i) + ty(i))      (mod 2^39)
+
+3.2 Coordinates
+---------------
+
+Each of ``u`` and ``v`` is converted to a level-0 texel coordinate ``s``
+(``u`` times ``2^wl``) or ``t`` (``v`` times ``2^hl``) in signed fixed
+point with 16 integer and 8 fraction bits (24 bits, two's complement). The
+conversion is exact and rounds towards minus infinity. A value below
+``-2^15`` saturates to ``-2^15``, and one at or above ``2^15`` to
+``2^15 - 2^-8``. Zero, denormals, infinities and NaN are handled as
+follows: an exponent field of 0 gives 0, and an exponent field of 255
+saturates by sign (NaN included).
+
+3.3 Level of detail
+-------------------
+
+The derivatives are taken between pixels 0 and 1 (x) and 0 and 2 (y),
+whatever the pixel mask::
+
+   len_x = max(|s1 - s0|, |t1 - t0|)
+   len_y = max(|s2 - s0|, |t2 - t0|)
+   rho   = max(len_x, len_y)
+
+Differences and absolute values are exact, in 25 bits with 8 fraction
+bits. The LOD is kept in sixteenths. With ``p`` the position of the
+leading one of ``rho`` (0 to 24) and ``mant`` the four bits below it
+(bits ``p-1`` to ``p-4``, with zeros below bit 0)::
+
+   lod_raw = 16*(p - 8) + mant        if rho > 0
+   lod_raw = -512                     if rho = 0
+
+The bias (signed 4.4) is added, the quad's bounds are applied, and the
+result is held to the descriptor's levels::
+
+   l1  = lod_raw + bias
+   l2  = min(max(l1, 4*min_lod), 4*max_lod)
+   lod = min(max(l2, 0), 16*last)
+   L   = lod >> 4
+   f   = lod & 15
+
+3.4 Trilinear collapse
+----------------------
+
+The collapse distance ``d`` is CTRL.COLLAPSE (0 to 15). The quad samples
+one or two levels as given in the following table, in which the first
+matching row applies.
+
+=============================  =====================  ====================
+Condition                      Levels and weights     Beats
+=============================  =====================  ====================
+``f = 0``                      ``L`` at 16            1
+``f <= d``                     ``L`` at 16            1
+``f >= 16 - d``                ``L+1`` at 16          1
+otherwise                      ``L`` at ``16 - f``,   2 (fine first)
+                               ``L+1`` at ``f``
+=============================  =====================  ====================
+
+Rows two and three are a collapse. ``len_x`` and ``len_y`` are kept
+registered next to this decision for the collapse guard of ECO 1 (section
+14).
+
+3.5 Taps and wrap
+-----------------
+
+At level ``m`` each pixel's sample point is::
+
+   sm = (s >>> m) - 128          (arithmetic shift, then half a texel)
+   x0 = sm >>> 8                 fx = sm[7:0]
+   y0 = (t >>> m) - 128 >>> 8    fy likewise
+
+Tap ``k`` of a pixel has the coordinates (x0, y0), (x0+1, y0), (x0, y0+1)
+and (x0+1, y0+1) for ``k`` = 0 to 3. Each coordinate is wrapped with the
+quad's mode for its axis against the level's size ``2^n`` (``n`` is
+``wl(m)`` or ``hl(m)``).
+
+=====  ================  ===========================================================
+Code   Mode              Result for an integer coordinate ``c``
+=====  ================  ===========================================================
+0      repeat            ``c mod 2^n``
+1      mirror            ``r = c mod 2^(n+1)``; ``r`` if ``r < 2^n``, else ``2^(n+1) - 1 - r``
+2      clamp to edge     ``c`` held to ``[0, 2^n - 1]``
+3      border            ``c`` if inside ``[0, 2^n - 1]``, else the tap is a border tap
+=====  ================  ===========================================================
+
+A tap is fetched when its pixel is in the mask and it is not a border tap.
+A border tap leaves with texel 0 and its weight. A masked pixel's four
+taps leave with texel 0 and weight 0.
+
+3.6 Weights
+-----------
+
+With ``ax0 = 16 - fx[7:4]``, ``ax1 = fx[7:4]`` and ``ay`` likewise, and
+``lw`` the level weight of section 3.4, tap (i, j) has::
+
+   weight = (ax_i * ay_j * lw) >> 5        (unsigned 1.7, at most 128)
+
+3.7 Address of a tap
+--------------------
+
+For wrapped coordinates (x, y) at level ``m``::
+
+   line = level_base(m) + (y >> 2) * 2^tx(m) + (x >> 2)     (mod 2^39)
+   word = {y[1:0], x[1]}
+   half = x[0]
+
+The tap's texel is bits 31:0 of the word for ``half = 0`` and bits 63:32
+for ``half = 1``.
+
+4. Beats, windows and fetches
+=============================
+
+A beat is the 16 taps of one quad at one level. Tap slot ``4*p + k`` is
+pixel ``p``, tap ``k``. A quad gives one beat, or two with the fine level
+first, and its last beat carries ``filter_last``.
+
+A window is ``MERGE_WINDOW`` consecutive taps. The window is 16 taps
+(section 11), so each window is exactly one beat.
+
+The merger compares every pair of fetched taps of a window on
+``{line, word}``. Each distinct pair becomes one fetch, which serves the
+mask of slots that share it. Fetches of one line form a line group. The
+merger orders a window's groups by their number of fetches, largest first,
+and on a tie by the lowest slot of the group. Within a group, fetches are
+ordered by their lowest slot. A window holds at most 16 fetches and 16
+groups, and a group at most 8 fetches, which lie on 8 distinct banks.
+
+5. Tap scheduler
+================
+
+The scheduler holds 4 window slots, admitted in order. Each cycle it
+issues up to two line groups, one to each tag lookup, and up to 8 of their
+fetches on distinct banks.
+
+5.1 Output entries
+------------------
+
+Each beat needs one of the 10 output queue entries before any of its
+fetches issues. Entries are allocated in beat order, at most one a cycle,
+to the oldest admitted window without one, while an entry is free. The
+allocation record carries the beat's weights, texel halves, the mask of
+slots that fetches will write, and ``filter_last``. A window is eligible
+to issue when it holds an entry or receives one in the same cycle.
+Eligibility is formed from registered state before the select loop.
+
+Because entries go in beat order and only eligible windows issue, a
+window that waits always holds an entry ahead of every younger window, so
+the oldest beat can always make progress.
+
+5.2 Select loop
+---------------
+
+Among the eligible windows with pending fetches, A is the oldest and B the
+next. ``a1`` and ``a2`` are the first two groups of A, in the merger's
+order, that have pending fetches, and ``b1`` and ``b2`` those of B. One
+compare of the heads' sizes decides:
+
+================================  ===============  ===============
+Condition                         Lookup 0         Lookup 1
+================================  ===============  ===============
+no B, or size(a1) >= size(b1)     ``a1``           ``a2``, else ``b1``
+size(a1) < size(b1)               ``b1``           ``b2``, else ``a1``
+================================  ===============  ===============
+
+Size is the group's count of fetches when the window was built, not its
+pending count, so that no counting lies inside the loop. All pending
+fetches of the lookup 0 group issue. Of the lookup 1 group, the pending
+fetches whose banks lookup 0 does not use issue, in group order, up to 8
+fetches in all. Issued fetches clear their pending bits in the same cycle.
+A window slot is freed in the cycle in which its last pending fetch
+issues, or, for a window without fetches, once it holds an entry.
+
+This policy can leave a small group of an older window waiting while
+larger groups of newer windows issue. The wait ends at the latest when the
+output queue is full, because younger windows then hold no entry. ECO 2
+bounds it to four cycles.
+
+5.3 Issue record
+----------------
+
+The issue register holds two lookups and 8 lanes. Each lookup gives a line
+and an output entry. Each lane gives its lookup, its word and the mask of
+slots that it serves. The issue register is loaded at edge 0 of the hit
+pipeline.
+
+6. Hit pipeline
+===============
+
+The hit latency is 6 cycles, counted from the edge that loads the issue
+register with a beat's last fetch to the edge that presents the beat on
+the filter port, for a beat at the head of the output queue with
+``filter_ready`` high.
+
+======  =================  ==================================================================
+Edge    Stage              Work
+======  =================  ==================================================================
+0       issue              scheduler issue register (partition output)
+1       tag read           tag macros sample the set of each lookup
+2       compare            both lookups compared, way selected, hit vector and bank entry registered
+3       bank select        bank crossbar routes each lane, data macros sample address
+4       data read          macro output, bank-to-lane level of the return crossbar registered
+5       return crossbar    two lane-to-slot sets write up to two beats into their entries
+6       output register    queue head drives the filter port
+======  =================  ==================================================================
+
+A beat whose entry becomes complete at edge 5 and stands at the head of
+the queue with ``filter_ready`` high is loaded into the output register at
+edge 6. A beat that is complete earlier than an older beat waits for it.
+
+6.1 Output queue
+----------------
+
+Entries are used in ring order and beats leave in that order. An entry is
+loaded with the allocation record, and is complete when every slot in its
+mask has been written. Slots outside the mask hold texel 0. A slot is
+written with the half of the lane's word that the allocation record names.
+An entry is freed when its beat leaves the port, and the free is signalled
+to the scheduler, which counts it two cycles later. Ten entries cover the
+loop from allocation to free at one beat a cycle.
+
+7. Misses, fills and replay
+===========================
+
+The scheduler never waits for a hit. A lookup that misses at edge 2 is
+parked, with its line, entry and lanes, in the replay buffer, and its lanes
+are not sent to the banks.
+
+7.1 Miss table
+--------------
+
+The miss table holds 8 outstanding lines. At most one new line is
+allocated a cycle. A parked lookup whose line is already in the table is
+joined to it and sends no request. A lookup that cannot allocate (a second
+new line in one cycle, a full table, or a set whose four ways are all
+pending) is parked without a line and looks up again after the next fill.
+
+The victim is the lowest invalid way without a pending fill, or else the
+pseudo-LRU way among those without a pending fill. The victim's valid bit
+is cleared and its pending bit set when it is reserved. The request carries
+``miss_id = {set, way}``.
+
+7.2 Fill
+--------
+
+A fill is taken into a free entry of the 2-entry fill buffer. Its id names
+a set and way. If that way has no pending fill, the fill is dropped and its
+credit returned. Otherwise the top holds issue and waits until no tag or
+data read is in flight. In the held cycles it reads the set's tag word from
+copy 0, replaces the victim's half with the new tag, and then writes in one
+cycle the merged word to both copies and the line's eight words to banks
+``{set[0], w}`` at entry ``{set[6:1], way}``. The way becomes valid and its
+pending bit is cleared. The fill buffer entry is then free and a credit is
+returned.
+
+7.3 Replay
+----------
+
+After a fill is written, the parked lookups of its line, and every lookup
+parked without a line, are replayed into stage 1 before issue resumes. The
+first group hits. A lookup without a line may miss again and is parked
+again. The top holds issue whenever the replay buffer has fewer free
+entries than the lookups that can still arrive before the hold takes
+effect.
+
+7.4 Ordering rules
+------------------
+
+The following table gives the outcome wherever requests meet on one
+resource.
+
+===============================================  ==============================================================
+Case                                             Outcome
+===============================================  ==============================================================
+two lookups in one set, one cycle                both compared against the same tags, both hit or miss alike
+two misses to one line, one cycle                one miss table entry, one request
+two misses to two lines of one set, one cycle    lookup 0 allocates, lookup 1 parks without a line
+fill into a set with a live partner way          the partner's tag and valid bit are unchanged
+fill id with no pending way                      dropped, credit returned
+lookup of a line whose way is pending            miss, joined to the table entry
+===============================================  ==============================================================
+
+8. Partition boundary
+=====================
+
+Every partition port is registered inside the partition. Outputs leave
+from a flip-flop, and inputs reach a flip-flop through at most two gates.
+The partition's ports are listed in the interface specification.
+
+9. Clocks, resets and modes
+===========================
+
+``clk`` is the 1.0 GHz core clock. ``axi_clk`` is a 500 MHz clock divided
+from the same source, with every rising edge aligned to a rising edge of
+``clk``. Paths between the two domains are timed synchronously with a
+period of 1 ns, and no synchronizer sits on them.
+
+Each clock has an active-low reset, synchronized by a two-flop
+``txu_reset_sync``. Every functional flip-flop resets synchronously. The
+synchronized reset is ORed into the enable of every clock gate whose
+registers have a reset value.
+
+A write crosses to the core domain as a toggle, which the core domain
+compares with its own delayed copy. While either domain is in reset, that
+copy follows the toggle and the strobe is masked, so that no write is
+repeated or invented. The effect of each reset alone is given in the
+interface specification.
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
+``scan_en`` is 1 and both clocks run at 100 MHz.
+
+10. Scan and clock gating
+=========================
+
+Scan uses 16 chains of flip-flops of one clock each: chains 0 to 7 inside
+``txu_front``, 8 to 14 in the top's core domain and 15 in the ``axi_clk``
+domain. Flip-flops are swapped to scan cells after the floorplan and
+stitched by location after global placement. ASAP7's scan flip-flop has
+only an inverted output, so every chain inverts at each stage. Clock gates
+sit on the output queue entries, fill buffer entries, descriptors and wide
+stage registers, with their test enable on ``scan_en``.
+
+11. Throughput and size
+=======================
+
+The front end sustains one beat a cycle, so a quad of one beat can be
+accepted every cycle and a quad of two beats every other cycle. The output
+port alone needs 1.5 cycles a quad on a workload in which half of the
+quads collapse. The sustained all-hit workload must average at most 2.0
+cycles a quad.
+
+``MERGE_WINDOW`` is 16. The scheduler's cycle model gives the rates at 8,
+16 and 24 taps, recorded in the runs.
+
+11.1 Workloads
+--------------
+
+The sustained all-hit workload uses one 64x64 texture (``wl = hl = 6``,
+``last = 6``) at line address 0, whose 343 lines fit the cache with at most
+three lines a set, and a collapse distance of 4. Each quad has all four
+pixels, repeat wrap, zero bias and bounds 0 and 6. Its pixels stand at
+``(X, Y)``, ``(X + D, Y)``, ``(X, Y + D)`` and ``(X + D, Y + D)`` in level-0
+texels, with ``X`` and ``Y`` uniform over the texture in steps of 1/256 and
+``D = 2^L * (16 + f) / 16``, so that the LOD is exactly ``16*L + f``. ``L``
+is uniform over 0 to 2. Half of the quads
+take ``f`` uniform over the collapsing fractions 1 to 4 and 12 to 15, and the
+other half over 5 to 11. A first pass over every line warms the cache, and
+the figure counts the cycles from the first measured quad's acceptance to
+the last measured beat, divided by the number of measured quads.
+
+The peak workload uses the same texture with pixels one texel apart
+(``D = 1``) and ``(X, Y)`` chosen so that the whole footprint lies in one
+tile. Each quad then gives one beat of one line, and the unit must accept
+one quad a cycle.
+
+12. Floorplan
+=============
+
+The block is a rectangle of about 2:1 with its long edges north and south,
+at a starting utilization of 44%, counted as the standard cells of both
+levels and the SRAMs against the core less the keep-out. A square keep-out
+of one fifth of the short edge stands at the northeast corner.
+
+=====================================  ==================================================
+Region                                 Place
+=====================================  ==================================================
+``txu_front``                          along the west edge, quad pins facing west
+tag macros                             a column of four just east of the partition
+data macros                            rows of eight along the north and south edges
+crossbars and fill buffer              the channel between the two rows
+output queue                           east end of that channel, beside the filter pins
+miss table and fill control            north of the channel, below the miss and fill pins
+AXI slave, reset synchronizers         south edge
+=====================================  ==================================================
+
+Signals route on M1 to M7. M8 and M9 carry power only. The partition's
+grid ends on M7 and the top joins it from M8.
+
+13. Hit pipeline budget
+=======================
+
+The 6-cycle latency leaves no spare stage. Any stage that cannot close in
+one cycle must be split by moving work to the front end, which has no
+latency limit, never by adding a stage between issue and the filter port.
+
+14. ECO provisions
+==================
+
+ECO 1 adds the collapse guard to ``txu_lod``: a collapse is taken only
+when ``max(len_x, len_y) <= 2 * min(len_x, len_y)``. ECO 2 adds a 3-bit
+saturating age counter to the scheduler's select loop that forces the
+oldest window's head group to lookup 0 after four waiting cycles. The base
+keeps both derivative lengths registered and closes the select loop with at
+least 10% of the period to spare.
