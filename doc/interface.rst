@@ -131,6 +131,10 @@ Address        Name             Type  Fields
 =============  ===============  ====  =====================================================
 
 All register fields reset to 0. Bits outside the listed fields read 0.
+Address bits 1:0 must be 0, and an unaligned address names no register. A
+DESC_SIZE write with some strobes low keeps the unwritten bytes of the
+committed size. CTRL.COLLAPSE applies to quads whose LOD is computed after
+the write, so software changes it only while STATUS.BUSY is 0.
 
 3.1 Descriptor commit
 ---------------------
@@ -201,7 +205,7 @@ Port                    Dir   Width  Function
 ``issue_lane_word``     out   24     word of lane ``j`` in bits ``3*j+2:3*j``
 ``issue_lane_slots``    out   128    slots served by lane ``j`` in bits ``16*j+15:16*j``
 ``alloc_valid``         out   1      an output entry is allocated
-``alloc_entry``         out   4      its index, in ring order 0 to 9
+``alloc_entry``         out   4      its index, in ring order 0 to 15
 ``alloc_weight``        out   128    weight of slot ``s`` in bits ``8*s+7:8*s``
 ``alloc_half``          out   16     texel half of slot ``s``
 ``alloc_fetch``         out   16     slots that fetches will write

@@ -47,7 +47,7 @@ Tag lookup             ``txu_tags``         top      two lookups a cycle, hit, v
 Bank crossbar          ``txu_bank_xbar``    top      8 lanes to 16 banks, fill writes
 Data banks             ``txu_banks``        top      16 ``fakeram_256x64`` behind ``txu_sram_data``
 Return crossbar        ``txu_return_xbar``  top      16 banks to 8 lanes, two lane-to-slot sets
-Output queue           ``txu_outq``         top      10 beat entries, in order to the filter port
+Output queue           ``txu_outq``         top      16 beat entries, in order to the filter port
 Miss control           ``txu_miss``         top      miss table, replay buffer, request port
 Fill control           ``txu_fill``         top      2-entry fill buffer, credits, issue hold, write
 AXI4-Lite slave        ``txu_axi``          top      ``axi_clk`` domain, register access
@@ -131,7 +131,7 @@ whatever the pixel mask::
 
 Differences and absolute values are exact, in 25 bits with 8 fraction
 bits. The LOD is kept in sixteenths. With ``p`` the position of the
-leading one of ``rho`` (0 to 24) and ``mant`` the four bits below it
+leading one of ``rho`` (0 to 23) and ``mant`` the four bits below it
 (bits ``p-1`` to ``p-4``, with zeros below bit 0)::
 
    lod_raw = 16*(p - 8) + mant        if rho > 0
@@ -145,6 +145,8 @@ result is held to the descriptor's levels::
    lod = min(max(l2, 0), 16*last)
    L   = lod >> 4
    f   = lod & 15
+
+A minimum above the maximum therefore gives the maximum.
 
 3.4 Trilinear collapse
 ----------------------
@@ -172,9 +174,10 @@ registered next to this decision for the collapse guard of ECO 1 (section
 
 At level ``m`` each pixel's sample point is::
 
-   sm = (s >>> m) - 128          (arithmetic shift, then half a texel)
-   x0 = sm >>> 8                 fx = sm[7:0]
-   y0 = (t >>> m) - 128 >>> 8    fy likewise
+   sx = (s >>> m) - 128          (arithmetic shift, then half a texel)
+   sy = (t >>> m) - 128
+   x0 = sx >>> 8                 fx = sx[7:0]
+   y0 = sy >>> 8                 fy = sy[7:0]
 
 Tap ``k`` of a pixel has the coordinates (x0, y0), (x0+1, y0), (x0, y0+1)
 and (x0+1, y0+1) for ``k`` = 0 to 3. Each coordinate is wrapped with the
@@ -191,6 +194,7 @@ Code   Mode              Result for an integer coordinate ``c``
 =====  ================  ===========================================================
 
 A tap is fetched when its pixel is in the mask and it is not a border tap.
+The line and word of a tap that is not fetched are not used.
 A border tap leaves with texel 0 and its weight. A masked pixel's four
 taps leave with texel 0 and weight 0.
 
@@ -242,7 +246,7 @@ fetches on distinct banks.
 5.1 Output entries
 ------------------
 
-Each beat needs one of the 10 output queue entries before any of its
+Each beat needs one of the 16 output queue entries before any of its
 fetches issues. Entries are allocated in beat order, at most one a cycle,
 to the oldest admitted window without one, while an entry is free. The
 allocation record carries the beat's weights, texel halves, the mask of
@@ -321,9 +325,26 @@ Entries are used in ring order and beats leave in that order. An entry is
 loaded with the allocation record, and is complete when every slot in its
 mask has been written. Slots outside the mask hold texel 0. A slot is
 written with the half of the lane's word that the allocation record names.
-An entry is freed when its beat leaves the port, and the free is signalled
-to the scheduler, which counts it two cycles later. Ten entries cover the
-loop from allocation to free at one beat a cycle.
+An entry is freed when its beat is loaded into the output register, and
+the free is signalled to the scheduler, which counts it two cycles later.
+
+The queue depth follows from the whole loop, not from the hit latency
+alone. An entry is held from allocation until its beat is loaded into the
+output register, and then for the two cycles of the free. Because line
+groups issue largest first, a beat that completes ahead of an older beat
+waits for it in the queue. The cycle model gives the rates on the sustained
+workload in the following table (4,000 quads, seeds 1 and 2, entry freed
+when the beat is loaded into the output register).
+
+===============  ==========  ==========  ==========  ==========
+Select policy    10 entries  12 entries  14 entries  16 entries
+===============  ==========  ==========  ==========  ==========
+base             2.17-2.18   2.02-2.04   1.94-1.96   1.89-1.92
+with ECO 2       2.03-2.05   1.89-1.92   1.87-1.89   1.87-1.89
+===============  ==========  ==========  ==========  ==========
+
+Ten entries, sized from the hit latency alone, miss the 2.0 cycles a quad
+of the base revision. The queue has 16 entries.
 
 7. Misses, fills and replay
 ===========================
