@@ -1,0 +1,64 @@
+# ============================================================================
+# bayfield_txu.shift.sdc : top timing in scan shift
+# ============================================================================
+#
+# Units are ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Both clocks shift at 100 MHz from the same source, rising edges aligned.
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Shift mode holds the scan enable on.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they carry twice the margin.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi  [at_mean_arrival axi_clk]
+
+# ----------------------------------------------------------------------------
+# Every port, 40% of the period against its own clock
+# ----------------------------------------------------------------------------
+set axi_in  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+                        s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*]
+                        s_axi_rready axi_rst_n scan_in[15]}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
+                        s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]
+                        scan_out[15]}]
+set core_in  [all_inputs -no_clocks]
+set core_out [all_outputs]
+foreach port $axi_in  { set core_in  [lsearch -all -inline -not -exact $core_in  $port] }
+foreach port $axi_out { set core_out [lsearch -all -inline -not -exact $core_out $port] }
+
+set_input_delay  {*}$core -max 4000 $core_in
+set_input_delay  {*}$core -min 0    $core_in
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0    $core_out
+set_input_delay  {*}$axi  -max 4000 $axi_in
+set_input_delay  {*}$axi  -min 0    $axi_in
+set_output_delay {*}$axi  -max 4000 $axi_out
+set_output_delay {*}$axi  -min 0    $axi_out

@@ -1,0 +1,50 @@
+# ============================================================================
+# config.mk : flow settings of the bayfield_txu top
+# ============================================================================
+
+export DESIGN_NAME     = bayfield_txu
+export DESIGN_NICKNAME = bayfield_txu
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export SDC_FILE = $(PROJECT)/constraints/bayfield_txu.sdc
+
+ABSTRACT = $(BUILD)/txu_front/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(ABSTRACT)/txu_front.lef
+BLOCK_SLOW_LIBS = $(ABSTRACT)/txu_front_slow.lib
+BLOCK_FAST_LIBS = $(ABSTRACT)/txu_front_fast.lib
+BLOCK_TYP_LIBS  = $(ABSTRACT)/txu_front_typ.lib
+
+include $(PROJECT)/flow/common.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+include $(BUILD)/outline/outline.mk
+
+export DIE_AREA  = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(TOP_CORE_URX) $(TOP_CORE_URY)
+
+export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/floorplan.tcl
+export IO_CONSTRAINTS      = $(PROJECT)/flow/bayfield_txu/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/bayfield_txu/macros.tcl
+export PDN_TCL             = $(PROJECT)/flow/bayfield_txu/pdn.tcl
+export OUTLINE_TCL         = $(BUILD)/outline/outline.tcl
+
+# Rows in the SRAM pin channels keep their taps with a narrower halo.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Signals end on M7; M8 and M9 carry the supply only.
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS   = clk:8-14 axi_clk:15-15
+export SCAN_EXCLUDE  = u_core_reset.* u_axi_reset.*

@@ -1,0 +1,35 @@
+# ============================================================================
+# config.mk : flow settings of the txu_front partition
+# ============================================================================
+
+export DESIGN_NAME     = txu_front
+export DESIGN_NICKNAME = txu_front
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export SDC_FILE = $(PROJECT)/constraints/txu_front.sdc
+
+include $(PROJECT)/flow/common.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+include $(BUILD)/outline/outline.mk
+
+export DIE_AREA  = 0 0 $(PARTITION_DIE_WIDTH) $(PARTITION_DIE_HEIGHT)
+export CORE_AREA = $(PARTITION_MARGIN) $(PARTITION_MARGIN) \
+                   $(PARTITION_CORE_URX) $(PARTITION_CORE_URY)
+
+export IO_CONSTRAINTS     = $(PROJECT)/flow/txu_front/pins.tcl
+export PDN_TCL            = $(PROJECT)/flow/txu_front/pdn.tcl
+
+# The grid and the signals end on M7, where the top's M8 joins the grid.
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.70
+export SCAN_CHAINS   = clk:0-7
