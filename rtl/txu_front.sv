@@ -217,6 +217,7 @@ module txu_front (
   txu_merge u_merge (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_fetch        (in_fetch),
@@ -246,6 +247,7 @@ module txu_front (
   txu_sched u_sched (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .win_valid          (win_valid),
     .win_ready          (win_ready),
     .win_fetch_valid    (win_fetch_valid),

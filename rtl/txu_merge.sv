@@ -5,6 +5,7 @@
 module txu_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          in_valid,
   output logic          in_ready,
@@ -130,18 +131,25 @@ module txu_merge (
   logic [127:0]        compare_weight_q;
   logic                compare_last_q;
 
-  always_ff @(posedge clk) begin
-    if (compare_enable) begin
-      compare_line_q         <= same_line;
-      compare_fetch_leader_q <= fetch_leader;
-      compare_group_leader_q <= group_leader;
-      compare_fetch_q        <= in_fetch;
-      compare_lines_q        <= in_line;
-      compare_words_q        <= in_word;
-      compare_half_q         <= in_half;
-      compare_weight_q       <= in_weight;
-      compare_last_q         <= in_last;
-    end
+  logic compare_clk;
+
+  txu_clock_gate compare_gate (
+    .clk         (clk),
+    .enable      (compare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_line_q         <= same_line;
+    compare_fetch_leader_q <= fetch_leader;
+    compare_group_leader_q <= group_leader;
+    compare_fetch_q        <= in_fetch;
+    compare_lines_q        <= in_line;
+    compare_words_q        <= in_word;
+    compare_half_q         <= in_half;
+    compare_weight_q       <= in_weight;
+    compare_last_q         <= in_last;
   end
 
   // --------------------------------------------------------------------------
@@ -204,19 +212,26 @@ module txu_merge (
   logic [127:0]        rank_weight_q;
   logic                rank_last_q;
 
-  always_ff @(posedge clk) begin
-    if (rank_enable) begin
-      rank_outranked_q    <= outranked;
-      rank_size_q         <= group_size;
-      rank_group_count_q  <= group_count;
-      rank_fetch_leader_q <= compare_fetch_leader_q;
-      rank_fetch_q        <= compare_fetch_q;
-      rank_lines_q        <= compare_lines_q;
-      rank_words_q        <= compare_words_q;
-      rank_half_q         <= compare_half_q;
-      rank_weight_q       <= compare_weight_q;
-      rank_last_q         <= compare_last_q;
-    end
+  logic rank_clk;
+
+  txu_clock_gate rank_gate (
+    .clk         (clk),
+    .enable      (rank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank_outranked_q    <= outranked;
+    rank_size_q         <= group_size;
+    rank_group_count_q  <= group_count;
+    rank_fetch_leader_q <= compare_fetch_leader_q;
+    rank_fetch_q        <= compare_fetch_q;
+    rank_lines_q        <= compare_lines_q;
+    rank_words_q        <= compare_words_q;
+    rank_half_q         <= compare_half_q;
+    rank_weight_q       <= compare_weight_q;
+    rank_last_q         <= compare_last_q;
   end
 
   // --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module txu_sched (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          win_valid,
   output logic          win_ready,
@@ -60,25 +61,19 @@ module txu_sched (
     return {1'b0, sum4[0]} + {1'b0, sum4[1]};
   endfunction
 
-  // At most eight fetches of one group are counted
-  function automatic logic [3:0] count_group(input logic [15:0] bits);
-    return count8(bits[7:0]) + count8(bits[15:8]);
-  endfunction
-
   // Number of set bits below each position, modulo 8. A group holds at most
-  // eight fetches, so the count of every set bit is exact.
+  // eight fetches, so the count of every set bit is exact. The prefix is
+  // taken over the vector shifted up by one, which avoids a subtraction.
   function automatic logic [15:0][2:0] count_below(input logic [15:0] bits);
     logic [15:0][2:0] sum;
-    for (int s = 0; s < 16; s++) begin
-      sum[s] = {2'd0, bits[s]};
+    sum[0] = 3'd0;
+    for (int s = 1; s < 16; s++) begin
+      sum[s] = {2'd0, bits[s - 1]};
     end
     for (int step = 1; step < 16; step = step * 2) begin
       for (int s = 15; s >= step; s--) begin
         sum[s] = sum[s] + sum[s - step];
       end
-    end
-    for (int s = 0; s < 16; s++) begin
-      sum[s] = sum[s] - {2'd0, bits[s]};
     end
     return sum;
   endfunction
@@ -139,6 +134,7 @@ module txu_sched (
   logic [WINDOWS-1:0]             pending_q;
   logic [WINDOWS-1:0][3:0]        head_q;
   logic [WINDOWS-1:0][3:0]        head_size_q;
+  logic [WINDOWS-1:0][3:0]        head_count_q;
   logic [WINDOWS-1:0][15:0]       head_fetch_q;
 
   // Select register
@@ -180,21 +176,51 @@ module txu_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOWS; i++) begin
-      if (admit[i]) begin
-        line_q[i]        <= win_line;
-        word_q[i]        <= win_word;
-        leader_q[i]      <= win_fetch_valid;
-        group_q[i]       <= win_slot_group;
-        size_q[i]        <= win_slot_size;
-        group_count_q[i] <= win_group_count;
-        weight_q[i]      <= win_weight;
-        half_q[i]        <= win_half;
-        fetch_q[i]       <= win_alloc_fetch;
-        last_q[i]        <= win_last;
-      end
+  // Slot storage, clocked at admission only
+  for (genvar i = 0; i < WINDOWS; i++) begin : slot
+    logic slot_clk;
+
+    txu_clock_gate gate (
+      .clk         (clk),
+      .enable      (admit[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [623:0]     line;
+    logic [15:0][2:0] word;
+    logic [15:0]      leader;
+    logic [15:0][3:0] group;
+    logic [15:0][3:0] size;
+    logic [4:0]       group_count;
+    logic [127:0]     weight;
+    logic [15:0]      half;
+    logic [15:0]      fetch;
+    logic             last;
+
+    always_ff @(posedge slot_clk) begin
+      line        <= win_line;
+      word        <= win_word;
+      leader      <= win_fetch_valid;
+      group       <= win_slot_group;
+      size        <= win_slot_size;
+      group_count <= win_group_count;
+      weight      <= win_weight;
+      half        <= win_half;
+      fetch       <= win_alloc_fetch;
+      last        <= win_last;
     end
+
+    assign line_q[i]        = line;
+    assign word_q[i]        = word;
+    assign leader_q[i]      = leader;
+    assign group_q[i]       = group;
+    assign size_q[i]        = size;
+    assign group_count_q[i] = group_count;
+    assign weight_q[i]      = weight;
+    assign half_q[i]        = half;
+    assign fetch_q[i]       = fetch;
+    assign last_q[i]        = last;
   end
 
   // --------------------------------------------------------------------------
@@ -241,6 +267,8 @@ module txu_sched (
   // Per-window view of the loop state
   // --------------------------------------------------------------------------
 
+  // Everything here comes from registered state alone and is formed in
+  // parallel with the select.
   logic [WINDOWS-1:0][4:0]        next1;
   logic [WINDOWS-1:0][4:0]        next2;
   logic [WINDOWS-1:0]             has_next1;
@@ -249,7 +277,6 @@ module txu_sched (
   logic [WINDOWS-1:0][15:0]       next2_fetch;
   logic [WINDOWS-1:0][3:0]        next1_size;
   logic [WINDOWS-1:0][3:0]        next2_size;
-  logic [WINDOWS-1:0][3:0]        head_count;
   logic [WINDOWS-1:0][15:0][2:0]  head_position;
   logic [WINDOWS-1:0][15:0][2:0]  next1_position;
   logic [WINDOWS-1:0][7:0]        head_words;
@@ -294,26 +321,57 @@ module txu_sched (
       next1_bank_half[i] = |(next1_fetch[i] & bank_half);
       head_position[i]   = count_below(head_fetch_q[i]);
       next1_position[i]  = count_below(next1_fetch[i]);
-      head_count[i]      = count_group(head_fetch_q[i]);
     end
   end
 
-  // Lookup 1 on the next group of the same window, decided without the select
+  // Lookup 1 on the next group of the same window
   logic [WINDOWS-1:0][15:0] self_issue;
   logic [WINDOWS-1:0]       self_remain;
+  logic [WINDOWS-1:0][3:0]  self_rest;
 
   always_comb begin
     for (int i = 0; i < WINDOWS; i++) begin
-      logic same_half;
+      logic       same_half;
+      logic [7:0] overlap;
       logic [4:0] total;
       same_half = head_bank_half[i] == next1_bank_half[i];
-      total     = {1'b0, head_count[i]} + {1'b0, next1_size[i]};
+      overlap   = head_words[i] & next1_words[i];
+      total     = {1'b0, head_count_q[i]} + {1'b0, next1_size[i]};
       for (int s = 0; s < 16; s++) begin
         self_issue[i][s] = next1_fetch[i][s] &
             (same_half ? !(|(head_words[i] & word_select(word_q[i][s])))
-                       : ({1'b0, next1_position[i][s]} + head_count[i] < 4'd8));
+                       : ({1'b0, next1_position[i][s]} < 4'd8 - head_count_q[i]));
       end
-      self_remain[i] = same_half ? |(head_words[i] & next1_words[i]) : (total > 5'd8);
+      self_remain[i] = same_half ? |overlap : (total > 5'd8);
+      self_rest[i]   = same_half ? count8(overlap) : 4'(total - 5'd8);
+    end
+  end
+
+  // What a lookup 1 on the other window's head leaves pending, for every
+  // pair of windows. The result is symmetric and is formed once per pair.
+  logic [WINDOWS-1:0][WINDOWS-1:0]      pair_remain;
+  logic [WINDOWS-1:0][WINDOWS-1:0][3:0] pair_rest;
+
+  always_comb begin
+    for (int i = 0; i < WINDOWS; i++) begin
+      for (int j = 0; j < WINDOWS; j++) begin
+        logic       same_half;
+        logic [7:0] overlap;
+        logic [4:0] total;
+        same_half = head_bank_half[i] == head_bank_half[j];
+        overlap   = head_words[i] & head_words[j];
+        total     = {1'b0, head_count_q[i]} + {1'b0, head_count_q[j]};
+        if (j > i) begin
+          pair_remain[i][j] = same_half ? |overlap : (total > 5'd8);
+          pair_rest[i][j]   = same_half ? count8(overlap) : 4'(total - 5'd8);
+        end else if (j < i) begin
+          pair_remain[i][j] = pair_remain[j][i];
+          pair_rest[i][j]   = pair_rest[j][i];
+        end else begin
+          pair_remain[i][j] = 1'b0;
+          pair_rest[i][j]   = 4'd0;
+        end
+      end
     end
   end
 
@@ -347,14 +405,22 @@ module txu_sched (
     end
   end
 
-  // Size of a1 against size of b1
+  // Size of a1 against size of b1, compared for every pair ahead of A and B
+  logic [WINDOWS-1:0][WINDOWS-1:0] smaller;
+
+  always_comb begin
+    for (int i = 0; i < WINDOWS; i++) begin
+      for (int j = 0; j < WINDOWS; j++) begin
+        smaller[i][j] = (i != j) & (head_size_q[i] < head_size_q[j]);
+      end
+    end
+  end
+
   always_comb begin
     b_wins = 1'b0;
     for (int i = 0; i < WINDOWS; i++) begin
       for (int j = 0; j < WINDOWS; j++) begin
-        if (i != j) begin
-          b_wins = b_wins | (window_a[i] & window_b[j] & (head_size_q[i] < head_size_q[j]));
-        end
+        b_wins = b_wins | (window_a[i] & window_b[j] & smaller[i][j]);
       end
     end
   end
@@ -364,49 +430,45 @@ module txu_sched (
   assign lookup1_self     = lookup0_window & has_next1;
   assign lookup1_other    = (window_a | window_b) & ~lookup0_window & {WINDOWS{!lookup0_has_next}};
 
-  // Lookup 1 on the head group of the other window. Its partner is A when
-  // it is B and B when it is A, which is known before the size compare.
-  logic [7:0]               a_words;
-  logic [7:0]               b_words;
-  logic                     a_half;
-  logic                     b_half;
-  logic [3:0]               a_count;
-  logic [3:0]               b_count;
-  logic [WINDOWS-1:0][15:0] other_issue;
-  logic [WINDOWS-1:0]       other_remain;
+  // Partner of each window: A for B and B for A, known before the size
+  // compare.
+  logic [WINDOWS-1:0][WINDOWS-1:0] partner;
+  logic [WINDOWS-1:0][15:0]        other_issue;
+  logic [WINDOWS-1:0]              other_remain;
+  logic [WINDOWS-1:0][3:0]         other_rest;
 
   always_comb begin
-    a_words = 8'd0;
-    b_words = 8'd0;
-    a_half  = 1'b0;
-    b_half  = 1'b0;
-    a_count = 4'd0;
-    b_count = 4'd0;
     for (int i = 0; i < WINDOWS; i++) begin
-      a_words = a_words | (window_a[i] ? head_words[i] : 8'd0);
-      b_words = b_words | (window_b[i] ? head_words[i] : 8'd0);
-      a_half  = a_half  | (window_a[i] & head_bank_half[i]);
-      b_half  = b_half  | (window_b[i] & head_bank_half[i]);
-      a_count = a_count | (window_a[i] ? head_count[i] : 4'd0);
-      b_count = b_count | (window_b[i] ? head_count[i] : 4'd0);
+      for (int j = 0; j < WINDOWS; j++) begin
+        partner[i][j] = (window_a[i] & window_b[j]) | (window_b[i] & window_a[j]);
+      end
     end
+  end
+
+  always_comb begin
     for (int i = 0; i < WINDOWS; i++) begin
       logic [7:0] partner_words;
       logic       partner_half;
-      logic [3:0] partner_count;
+      logic [3:0] partner_room;
       logic       same_half;
-      logic [4:0] total;
-      partner_words = window_a[i] ? b_words : a_words;
-      partner_half  = window_a[i] ? b_half  : a_half;
-      partner_count = window_a[i] ? b_count : a_count;
-      same_half     = head_bank_half[i] == partner_half;
-      total         = {1'b0, head_count[i]} + {1'b0, partner_count};
+      partner_words   = 8'd0;
+      partner_half    = 1'b0;
+      partner_room    = 4'd0;
+      other_remain[i] = 1'b0;
+      other_rest[i]   = 4'd0;
+      for (int j = 0; j < WINDOWS; j++) begin
+        partner_words   = partner_words   | (partner[i][j] ? head_words[j] : 8'd0);
+        partner_half    = partner_half    | (partner[i][j] & head_bank_half[j]);
+        partner_room    = partner_room    | (partner[i][j] ? 4'd8 - head_count_q[j] : 4'd0);
+        other_remain[i] = other_remain[i] | (partner[i][j] & pair_remain[i][j]);
+        other_rest[i]   = other_rest[i]   | (partner[i][j] ? pair_rest[i][j] : 4'd0);
+      end
+      same_half = head_bank_half[i] == partner_half;
       for (int s = 0; s < 16; s++) begin
         other_issue[i][s] = head_fetch_q[i][s] &
             (same_half ? !(|(partner_words & word_select(word_q[i][s])))
-                       : ({1'b0, head_position[i][s]} + partner_count < 4'd8));
+                       : ({1'b0, head_position[i][s]} < partner_room));
       end
-      other_remain[i] = same_half ? |(head_words[i] & partner_words) : (total > 5'd8);
     end
   end
 
@@ -414,6 +476,7 @@ module txu_sched (
   logic [WINDOWS-1:0]       pending_next;
   logic [WINDOWS-1:0][3:0]  head_next;
   logic [WINDOWS-1:0][3:0]  head_size_next;
+  logic [WINDOWS-1:0][3:0]  head_count_next;
   logic [WINDOWS-1:0][15:0] head_fetch_next;
 
   always_comb begin
@@ -421,23 +484,34 @@ module txu_sched (
       pending_next[i]    = pending_q[i];
       head_next[i]       = head_q[i];
       head_size_next[i]  = head_size_q[i];
+      head_count_next[i] = head_count_q[i];
       head_fetch_next[i] = head_fetch_q[i];
       if (lookup1_self[i] && !self_remain[i]) begin
         pending_next[i]    = has_next2[i];
         head_next[i]       = next2[i][3:0];
         head_size_next[i]  = next2_size[i];
+        head_count_next[i] = next2_size[i];
         head_fetch_next[i] = next2_fetch[i];
-      end else if (lookup0_window[i]) begin
-        pending_next[i]    = has_next1[i];
+      end else if (lookup1_self[i]) begin
+        pending_next[i]    = 1'b1;
         head_next[i]       = next1[i][3:0];
         head_size_next[i]  = next1_size[i];
+        head_count_next[i] = self_rest[i];
         head_fetch_next[i] = next1_fetch[i] & ~self_issue[i];
+      end else if (lookup0_window[i]) begin
+        pending_next[i]    = 1'b0;
+        head_next[i]       = next1[i][3:0];
+        head_size_next[i]  = next1_size[i];
+        head_count_next[i] = next1_size[i];
+        head_fetch_next[i] = next1_fetch[i];
       end else if (lookup1_other[i] && other_remain[i]) begin
+        head_count_next[i] = other_rest[i];
         head_fetch_next[i] = head_fetch_q[i] & ~other_issue[i];
       end else if (lookup1_other[i]) begin
         pending_next[i]    = has_next1[i];
         head_next[i]       = next1[i][3:0];
         head_size_next[i]  = next1_size[i];
+        head_count_next[i] = next1_size[i];
         head_fetch_next[i] = next1_fetch[i];
       end
     end
@@ -450,11 +524,13 @@ module txu_sched (
   // A slot is freed once its window holds an entry and has nothing pending,
   // but not while a held select register still points at it, because the
   // lane stage reads the slot after the select.
+  logic [1:0]         select_live;
   logic [WINDOWS-1:0] selected_slot;
   logic [WINDOWS-1:0] retire;
 
-  assign selected_slot = (select_valid_q[0] ? select_window_q[0] : '0) |
-                         (select_valid_q[1] ? select_window_q[1] : '0);
+  assign select_live   = {select_valid_q[1] & (|select_fetch_q[1]), select_valid_q[0]};
+  assign selected_slot = (select_live[0] ? select_window_q[0] : '0) |
+                         (select_live[1] ? select_window_q[1] : '0);
   assign retire        = occupied_q & has_entry_q & ~pending_q & ~(selected_slot & {WINDOWS{hold_q}});
 
   // --------------------------------------------------------------------------
@@ -473,6 +549,7 @@ module txu_sched (
       pending_q    <= '0;
       head_q       <= '0;
       head_size_q  <= '0;
+      head_count_q <= '0;
       head_fetch_q <= '0;
     end else begin
       occupied_q   <= (occupied_q & ~retire) | admit;
@@ -491,11 +568,13 @@ module txu_sched (
           pending_q[i]    <= |win_fetch_valid;
           head_q[i]       <= 4'd0;
           head_size_q[i]  <= arrival_head_size;
+          head_count_q[i] <= arrival_head_size;
           head_fetch_q[i] <= arrival_head_fetch;
         end else begin
           pending_q[i]    <= pending_next[i];
           head_q[i]       <= head_next[i];
           head_size_q[i]  <= head_size_next[i];
+          head_count_q[i] <= head_count_next[i];
           head_fetch_q[i] <= head_fetch_next[i];
         end
       end
@@ -529,20 +608,29 @@ module txu_sched (
     end
   end
 
+  // Lookup 1 is registered whenever it has a group. Whether any of its
+  // fetches issued is left to the lane stage, off the loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid_q <= '0;
     end else if (!hold_q) begin
-      select_valid_q <= {|lookup1_fetch, |lookup0_window};
+      select_valid_q <= {|lookup1_window, |lookup0_window};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_q) begin
-      select_window_q <= {lookup1_window, lookup0_window};
-      select_group_q  <= {lookup1_group, lookup0_group};
-      select_fetch_q  <= {lookup1_fetch, lookup0_fetch};
-    end
+  logic select_clk;
+
+  txu_clock_gate select_gate (
+    .clk         (clk),
+    .enable      (!hold_q),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_window_q <= {lookup1_window, lookup0_window};
+    select_group_q  <= {lookup1_group, lookup0_group};
+    select_fetch_q  <= {lookup1_fetch, lookup0_fetch};
   end
 
   // --------------------------------------------------------------------------
@@ -559,27 +647,37 @@ module txu_sched (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic [15:0] first_fetch;
+      logic [15:0]      first_fetch;
+      logic [15:0]      chosen_fetch;
+      logic [15:0][3:0] chosen_group;
+      logic [15:0][2:0] chosen_word;
+      logic [15:0]      member;
       first_fetch     = first16(select_fetch_q[k]);
-      lookup_words[k] = 8'd0;
+      chosen_fetch    = 16'd0;
+      chosen_group    = '0;
+      chosen_word     = '0;
       lookup_line[k]  = 39'd0;
       lookup_entry[k] = 4'd0;
-      for (int w = 0; w < 8; w++) begin
-        word_slots[k][w] = 16'd0;
-      end
       for (int i = 0; i < WINDOWS; i++) begin
-        logic [15:0] member;
+        chosen_fetch    = chosen_fetch    | (select_window_q[k][i] ? fetch_q[i] : 16'd0);
+        chosen_group    = chosen_group    | (select_window_q[k][i] ? group_q[i] : '0);
+        chosen_word     = chosen_word     | (select_window_q[k][i] ? word_q[i]  : '0);
+        lookup_entry[k] = lookup_entry[k] | (select_window_q[k][i] ? entry_q[i] : 4'd0);
         for (int s = 0; s < 16; s++) begin
-          member[s] = select_window_q[k][i] & fetch_q[i][s] & (group_q[i][s] == select_group_q[k]);
           lookup_line[k] = lookup_line[k] |
               ((select_window_q[k][i] & first_fetch[s]) ? line_q[i][39*s +: 39] : 39'd0);
         end
-        for (int w = 0; w < 8; w++) begin
-          lookup_words[k][w] = lookup_words[k][w] |
-              (select_window_q[k][i] & select_valid_q[k] & (|(select_fetch_q[k] & word_slot[i][w])));
-          word_slots[k][w]   = word_slots[k][w] | (member & word_slot[i][w]);
+      end
+      for (int s = 0; s < 16; s++) begin
+        member[s] = chosen_fetch[s] & (chosen_group[s] == select_group_q[k]);
+      end
+      for (int w = 0; w < 8; w++) begin
+        logic [15:0] word_match;
+        for (int s = 0; s < 16; s++) begin
+          word_match[s] = chosen_word[s] == 3'(w);
         end
-        lookup_entry[k] = lookup_entry[k] | (select_window_q[k][i] ? entry_q[i] : 4'd0);
+        lookup_words[k][w] = select_valid_q[k] & (|(select_fetch_q[k] & word_match));
+        word_slots[k][w]   = member & word_match;
       end
     end
   end
@@ -643,8 +741,8 @@ module txu_sched (
       issue_lookup_valid <= 2'd0;
       issue_lane_valid   <= 8'd0;
     end else begin
-      issue_valid        <= |select_valid_q;
-      issue_lookup_valid <= select_valid_q;
+      issue_valid        <= |select_live;
+      issue_lookup_valid <= select_live;
       issue_lane_valid   <= lane_valid;
     end
   end
