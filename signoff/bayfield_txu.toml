@@ -7,7 +7,7 @@ related_clocks = [["clk", "axi_clk"]]
 patience = 3
 
 [files]
-synth = "build/bayfield_txu/synth/netlist.v"
+synth = "build/bayfield_txu/synth/bayfield_txu.v"
 def   = "build/bayfield_txu/final/final.def"
 gds   = "build/bayfield_txu/final/final.gds"
 
@@ -35,9 +35,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "txu_front"
-lef  = "build/txu_front/views/txu_front.lef"
+lef  = "build/txu_front/abstract/txu_front.lef"
 gds  = "build/txu_front/final/final.gds"
-lib  = { slow = "build/txu_front/views/txu_front_SS.lib", typical = "build/txu_front/views/txu_front_TT.lib", fast = "build/txu_front/views/txu_front_FF.lib" }
+lib  = { slow = "build/txu_front/abstract/txu_front_slow.lib", typical = "build/txu_front/abstract/txu_front_typ.lib", fast = "build/txu_front/abstract/txu_front_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Resets and scan

@@ -6,7 +6,7 @@ design = "designs/txu_front.json"
 patience = 2
 
 [files]
-synth = "build/txu_front/synth/netlist.v"
+synth = "build/txu_front/synth/txu_front.v"
 def   = "build/txu_front/final/final.def"
 gds   = "build/txu_front/final/final.gds"
 
@@ -40,3 +40,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan cells are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's
+# ----------------------------------------------------------------------------
+# Every partition port is registered inside the partition, so the top adds
+# one wire segment (taken as 50 ps) to each budget that the top's limits give.
+[[timing.port]]
+name = ["quad_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
