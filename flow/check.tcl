@@ -5,7 +5,7 @@
 # Run in the flow's environment on 3_place.odb, under the mission-mode
 # constraints (CHECK_SDC). Fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro placement or an unconnected supply.
-# CHECK_DIR receives the DEF and the reports.
+# CHECK_DIR receives the DEF, the netlist and the reports.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,6 +15,10 @@ source $::env(LAYER_PARASITICS_FILE)
 set out $::env(CHECK_DIR)
 file mkdir $out
 write_def $out/$::env(DESIGN_NAME).def
+
+# Tap and other physical-only cells have no Liberty view, so they are left
+# out of the netlist for the equivalence check.
+write_verilog -remove_cells [find_physical_only_masters] $out/$::env(DESIGN_NAME).v
 
 set block [ord::get_db_block]
 set faults {}
