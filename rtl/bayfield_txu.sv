@@ -182,6 +182,30 @@ module bayfield_txu (
   logic         fill_bank_half;
   logic [511:0] fill_line;
 
+  logic         replay_valid;
+  logic [38:0]  replay_line;
+  logic [3:0]   replay_entry;
+  logic [7:0]   replay_lane_valid;
+  logic [23:0]  replay_lane_word;
+  logic [127:0] replay_lane_slots;
+  logic [1:0]   lookup_valid;
+  logic [77:0]  lookup_line;
+  logic [7:0]   lookup_entry;
+  logic [15:0]  lookup_lanes;
+  logic [23:0]  lookup_lane_word;
+  logic [127:0] lookup_lane_slots;
+  logic [1:0]   lookup_hit;
+  logic [1:0]   victim_valid;
+  logic [3:0]   victim_way;
+  logic [1:0]   reserve;
+  logic         tag_read;
+  logic [8:0]   head_id;
+  logic [31:0]  head_tag;
+  logic         head_pending;
+  logic         replay_enable;
+  logic         replay_more;
+  logic         replay_near_full;
+
   txu_tags u_tags (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -194,6 +218,26 @@ module bayfield_txu (
     .issue_lane_lookup  (issue_lane_lookup),
     .issue_lane_word    (issue_lane_word),
     .issue_lane_slots   (issue_lane_slots),
+    .replay_valid       (replay_valid),
+    .replay_line        (replay_line),
+    .replay_entry       (replay_entry),
+    .replay_lane_valid  (replay_lane_valid),
+    .replay_lane_word   (replay_lane_word),
+    .replay_lane_slots  (replay_lane_slots),
+    .lookup_valid       (lookup_valid),
+    .lookup_line        (lookup_line),
+    .lookup_entry       (lookup_entry),
+    .lookup_lanes       (lookup_lanes),
+    .lookup_lane_word   (lookup_lane_word),
+    .lookup_lane_slots  (lookup_lane_slots),
+    .lookup_hit         (lookup_hit),
+    .victim_valid       (victim_valid),
+    .victim_way         (victim_way),
+    .reserve            (reserve),
+    .tag_read           (tag_read),
+    .fill_write         (fill_write),
+    .head_id            (head_id),
+    .head_tag           (head_tag),
     .s2_lane_valid      (s2_lane_valid),
     .s2_lane_bank       (s2_lane_bank),
     .s2_lane_index      (s2_lane_index),
@@ -204,26 +248,56 @@ module bayfield_txu (
   );
 
   txu_miss u_miss (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .miss_valid (miss_valid),
-    .miss_ready (miss_ready),
-    .miss_data  (miss_data)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .lookup_valid      (lookup_valid),
+    .lookup_line       (lookup_line),
+    .lookup_entry      (lookup_entry),
+    .lookup_lanes      (lookup_lanes),
+    .lookup_lane_word  (lookup_lane_word),
+    .lookup_lane_slots (lookup_lane_slots),
+    .lookup_hit        (lookup_hit),
+    .victim_valid      (victim_valid),
+    .victim_way        (victim_way),
+    .reserve           (reserve),
+    .miss_valid        (miss_valid),
+    .miss_ready        (miss_ready),
+    .miss_data         (miss_data),
+    .head_id           (head_id),
+    .head_pending      (head_pending),
+    .head_tag          (head_tag),
+    .fill_write        (fill_write),
+    .replay_enable     (replay_enable),
+    .replay_more       (replay_more),
+    .replay_near_full  (replay_near_full),
+    .replay_valid      (replay_valid),
+    .replay_line       (replay_line),
+    .replay_entry      (replay_entry),
+    .replay_lane_valid (replay_lane_valid),
+    .replay_lane_word  (replay_lane_word),
+    .replay_lane_slots (replay_lane_slots)
   );
 
   txu_fill u_fill (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .fill_valid     (fill_valid),
-    .fill_data      (fill_data),
-    .fill_id        (fill_id),
-    .fill_credit    (fill_credit),
-    .issue_hold     (issue_hold),
-    .fill_write     (fill_write),
-    .fill_index     (fill_index),
-    .fill_bank_half (fill_bank_half),
-    .fill_line      (fill_line)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .fill_valid       (fill_valid),
+    .fill_data        (fill_data),
+    .fill_id          (fill_id),
+    .fill_credit      (fill_credit),
+    .issue_hold       (issue_hold),
+    .fill_write       (fill_write),
+    .fill_index       (fill_index),
+    .fill_bank_half   (fill_bank_half),
+    .fill_line        (fill_line),
+    .head_id          (head_id),
+    .head_pending     (head_pending),
+    .tag_read         (tag_read),
+    .replay_enable    (replay_enable),
+    .replay_more      (replay_more),
+    .replay_near_full (replay_near_full)
   );
 
   // ==========================================================================
