@@ -1,0 +1,37 @@
+..
+   ============================================================================
+   README.rst : table of layout and verification runs
+   ============================================================================
+
+==================
+Bayfield-TXU runs
+==================
+
+1. Layout runs
+==============
+
+Each layout run that decided something is listed below, with the stage it
+reached and its figures at SS in mode ``func``. Slack is in ps, area is the
+standard-cell area in um2, and a dash marks a figure that the stage does
+not give. Records of the runs stand beside this file.
+
+=================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
+Run                Commit      Level      Stage         WNS       TNS     Hold   Overflow  DRC   Area    Record
+=================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
+trial placement    235abba     txu_front  placement     +8.4      0       -0.5   -         -     8,096   ``trial_placement.rst``
+trial placement    235abba     top        placement     +51.3     0       -7.7   -         -     8,270   ``trial_placement.rst``
+select loop        769503c     txu_front  placement     +63.6     0       -      -         -     -       ``trial_placement.rst``
+=================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
+
+2. Model and testbench runs
+===========================
+
+The following runs measured the throughput.
+
+=================  ==========  ===========================  ==========  =====================
+Run                Commit      Figure                       Value       Record
+=================  ==========  ===========================  ==========  =====================
+cycle model        2bbb919     sustained, cycles a quad     1.915       ``cycle_model.rst``
+testbench          bc5e38e     ``cycles_per_quad``          1.921       ``testbench.rst``
+testbench          bc5e38e     ``peak_cycles_per_quad``     1.005       ``testbench.rst``
+=================  ==========  ===========================  ==========  =====================
