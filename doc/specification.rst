@@ -367,6 +367,18 @@ pseudo-LRU way among those without a pending fill. The victim's valid bit
 is cleared and its pending bit set when it is reserved. The request carries
 ``miss_id = {set, way}``.
 
+Each set keeps three pseudo-LRU bits ``b0``, ``b1`` and ``b2``, all 0 after
+reset. ``b0`` names the pair of ways to replace next (0 for ways 0 and 1, 1
+for ways 2 and 3), ``b1`` the way within the low pair and ``b2`` the way
+within the high pair. A use of way ``w`` sets ``b0 = ~w[1]``, and sets
+``b1 = ~w[0]`` if ``w[1]`` is 0 or ``b2 = ~w[0]`` if it is 1. A fill uses
+the way it writes, and each hit at edge 2 uses its way, lookup 0 before
+lookup 1. A fill in the same cycle as a hit in its set takes the fill's use
+alone. The pseudo-LRU way is ``{b0, b1}`` or ``{b0, b2}`` as ``b0`` names.
+When both ways of the named pair have pending fills the other pair is taken,
+and when the named way has a pending fill the other way of its pair is
+taken.
+
 7.2 Fill
 --------
 
@@ -478,7 +490,9 @@ the last measured beat, divided by the number of measured quads.
 The peak workload uses the same texture with pixels one texel apart
 (``D = 1``) and ``(X, Y)`` chosen so that the whole footprint lies in one
 tile. Each quad then gives one beat of one line, and the unit must accept
-one quad a cycle.
+one quad a cycle. The same holds when each footprint spans two
+horizontally adjacent tiles, because the two line groups of its beat take
+the two lookups of one cycle.
 
 12. Floorplan
 =============
