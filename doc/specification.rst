@@ -395,14 +395,30 @@ returned.
 7.3 Replay
 ----------
 
-After a fill is written, the parked lookups of its line, and every lookup
-parked without a line, are replayed into stage 1 before issue resumes. The
-first group hits. A lookup without a line may miss again and is parked
-again. The top holds issue whenever the replay buffer has fewer free
-entries than the lookups that can still arrive before the hold takes
-effect.
+After a fill is written, the parked lookups of its line are replayed into
+stage 1, and then every lookup parked without a line, before issue resumes.
+Replays take lookup 0, one a cycle, with their own lanes. The lookups of the
+filled line hit. A lookup without a line may miss again and is parked
+again. The line's own lookups go first because a lookup without a line
+could otherwise take the way just filled, and a later lookup of the filled
+line would then miss (a counterexample of the pipeline model).
 
-7.4 Ordering rules
+The replay buffer has 16 entries. A decision not to hold in cycle ``t``
+still lets an issue load at edge ``t+3``, so up to five cycles of two
+lookups can park after the decision. The top therefore holds issue while
+more than 6 lookups are parked (10 free entries or fewer).
+
+7.4 Fill timing
+---------------
+
+The tag read of copy 0 waits until issue has been held for one full cycle,
+which covers the partition's own register of the hold. A cycle between the
+tag read and the write keeps stage 2 empty in the write cycle. A core reset
+empties the fill buffer, the miss table and the replay buffer, and the unit
+ignores ``fill_valid`` while in reset, so a fill that crosses the reset is
+dropped by the unit and must be dropped by the L1.
+
+7.5 Ordering rules
 ------------------
 
 The following table gives the outcome wherever requests meet on one
