@@ -484,10 +484,33 @@ port alone needs 1.5 cycles a quad on a workload in which half of the
 quads collapse. The sustained all-hit workload must average at most 2.0
 cycles a quad.
 
-``MERGE_WINDOW`` is 16. The scheduler's cycle model gives the rates at 8,
-16 and 24 taps, recorded in the runs.
+``MERGE_WINDOW`` is 16 (section 11.3).
 
-11.1 Workloads
+11.1 Size
+---------
+
+The plan estimated 66,000 cells with storage counted. The first synthesis
+of the complete RTL (commit bc5e38e, area at SS) gives the counts in the
+following table, and the planned size is corrected to them. The output
+queue, the scheduler and the merger hold most of the excess, because ASAP7
+has no flip-flop with an enable and their storage is wide.
+
+=================  ======  ==========  =================  ======  ==========
+Partition unit     Cells   Area, um2   Top unit           Cells   Area, um2
+=================  ======  ==========  =================  ======  ==========
+txu_sched          18,066  2,840       txu_outq           36,961  6,732
+txu_merge          12,848  1,740       txu_tags           11,705  1,565
+txu_addrgen        8,013   1,132       txu_miss           5,892   1,325
+txu_lod            6,862   1,002       txu_return_xbar    4,977   804
+txu_regfile        1,582   347         txu_fill           2,181   401
+glue, clock gates  596     49          other              7,346   839
+total              47,967  7,110       total              69,062  11,666
+=================  ======  ==========  =================  ======  ==========
+
+A merge window of 8 taps would not reduce the scheduler, which holds four
+windows of fetch records either way, and misses the rate (section 11.3).
+
+11.2 Workloads
 --------------
 
 The sustained all-hit workload uses one 64x64 texture (``wl = hl = 6``,
@@ -510,6 +533,24 @@ one quad a cycle. The same holds when each footprint spans two
 horizontally adjacent tiles, because the two line groups of its beat take
 the two lookups of one cycle.
 
+11.3 Merge window
+-----------------
+
+The cycle model gives the rates in the following table on the sustained
+and peak workloads (16 output entries, base select policy, 4,000 quads).
+
+======  ===============  ==========
+Window  Sustained        Peak
+======  ===============  ==========
+8       3.003            1.365
+16      1.915            1.003
+24      2.356            1.099
+======  ===============  ==========
+
+Only 16 taps meets 2.0 cycles a quad, with a margin of 4%. At 8 taps a beat
+is two windows with their own lookups, and at 24 taps a window spans beats
+and holds up to 18 fetches. The testbench measures 1.921 on the RTL.
+
 12. Floorplan
 =============
 
@@ -529,6 +570,21 @@ output queue                           east end of that channel, beside the filt
 miss table and fill control            north of the channel, below the miss and fill pins
 AXI slave, reset synchronizers         south edge
 =====================================  ==================================================
+
+The outline follows from the synthesized areas. With ``S`` the standard
+cell area of both levels and the SRAMs, a core of width ``2H`` and height
+``H``, and a keep-out of ``(H/5)^2``, the starting utilization of 44% gives::
+
+   S          = 7,110 + 11,666 + 12,680 um2 = 31,456 um2
+   H          = sqrt(S / (0.44 * (2 - 0.04))) = 191.0 um, rounded to rows
+   core       = 382.32 x 191.16 um
+   keep-out   = 38.34 x 38.34 um
+   die        = core plus 2.16 um on each side
+
+The partition is placed at 60% of its own core, because it holds no macros
+and the SRAM pin channels east of it need the width. Its outline is
+68.9 x 172.3 um, 5.4 um inside the core at both ends. These figures come
+from the synthesis of commit bc5e38e and are derived again at RTL freeze.
 
 Signals route on M1 to M7. M8 and M9 carry power only. The partition's
 grid ends on M7 and the top joins it from M8.
