@@ -12,7 +12,7 @@ Bayfield-TXU interface specification
 
 All ports of ``bayfield_txu`` are listed in the following table. Every
 input and output except the clocks, resets and scan ports is timed against
-the clock named in the table. Budgets are in the design specification.
+the clock named in the table. The design specification gives the budgets.
 
 =================  ====  =====  =======  ===============================================
 Port               Dir   Width  Clock    Function

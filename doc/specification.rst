@@ -464,6 +464,32 @@ interface specification.
 There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 ``scan_en`` is 1 and both clocks run at 100 MHz.
 
+9.1 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the port registers. Every top
+port is driven by a BUFx4 cell and loaded with 4 fF. The top's budgets are
+given in the following table.
+
+=====================  ============  ========  =============================
+Ports                  Edge          Clock     External delay, in and out
+=====================  ============  ========  =============================
+``quad_*``             west          clk       400 ps
+``filter_*``           east          clk       400 ps
+``miss_*``, ``fill_*`` north         clk       550 ps
+``s_axi_*``            south         axi_clk   900 ps
+others in ``func``     south         own       50% of the period
+every port, ``shift``  .             own       40% of the period
+=====================  ============  ========  =============================
+
+Every partition port is registered inside the partition, so the top adds
+one wire segment to each partition path. The segment is taken as 50 ps
+(about 100 um of buffered M4 and M5 wire with one BUFx4 stage). The
+partition's budgets are the top's budget for the same signal plus that
+segment: 450 ps for ``quad_*``, 550 ps for the ports that face top logic
+(half the period plus the segment), and 40% of the period plus the segment
+in ``shift``.
+
 10. Scan and clock gating
 =========================
 
