@@ -471,16 +471,16 @@ Budgets count from the mean clock arrival at the port registers. Every top
 port is driven by a BUFx4 cell and loaded with 4 fF. The top's budgets are
 given in the following table.
 
-=====================  ============  ========  =============================
-Ports                  Edge          Clock     External delay, in and out
-=====================  ============  ========  =============================
-``quad_*``             west          clk       400 ps
-``filter_*``           east          clk       400 ps
-``miss_*``, ``fill_*`` north         clk       550 ps
-``s_axi_*``            south         axi_clk   900 ps
-others in ``func``     south         own       50% of the period
-every port, ``shift``  .             own       40% of the period
-=====================  ============  ========  =============================
+======================  =====  =======  ==========================
+Ports                   Edge   Clock    External delay, in and out
+======================  =====  =======  ==========================
+``quad_*``              west   clk      400 ps
+``filter_*``            east   clk      400 ps
+``miss_*``, ``fill_*``  north  clk      550 ps
+``s_axi_*``             south  axi_clk  900 ps
+others in ``func``      south  own      50% of the period
+every port, ``shift``   .      own      40% of the period
+======================  =====  =======  ==========================
 
 Every partition port is registered inside the partition, so the top adds
 one wire segment to each partition path. The segment is taken as 50 ps
