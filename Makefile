@@ -14,7 +14,8 @@ include tools/tools.mk
 
 export PROJECT BUILD FLOW_HOME NUM_CORES
 
-.PHONY: all synth-front place-front abstract-front synth-top place-top images FORCE
+.PHONY: all synth-front place-front route-front final-front abstract-front synth-top place-top images FORCE
+.PHONY: equiv-front equiv-front-bad equiv-top
 all: place-top images
 
 # ----------------------------------------------------------------------------
@@ -108,11 +109,12 @@ $(OUTLINE): $(BUILD)/outline/inputs.sha $(FRONT_NETLIST)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# $(call flow,LEVEL) runs the stock flow's make for one level, in its own
-# folder, on the layout tool. Stages are chosen by the rules below, so only
-# the flow's do- targets are called.
+# $(call flow,LEVEL[,SETTINGS]) runs the stock flow's make for one level, in
+# its own folder, on the layout tool, with flow/LEVEL/SETTINGS.mk (config.mk
+# unless named). Stages are chosen by the rules below, so only the flow's do-
+# targets are called.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/place \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/$(or $(2),config).mk WORK_HOME=$(BUILD)/$(1)/place \
   OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
@@ -122,9 +124,13 @@ PLACE_SCRIPTS     := flow/scan_stitch.tcl
 
 # Floorplan from the netlist, constraints, outline and floorplan scripts;
 # placement from the floorplan and the stitch; checks from the placement.
+# The settings of the later stages (cts.mk, route.mk) are stamped by those.
+LATER_SETTINGS := %/cts.mk %/route.mk
+
 define floorplan_rules
 $(eval $(call stamp,$(BUILD)/$(1)/place/floorplan.sha,,\
-  $(2) constraints/$(1).sdc $(OUTLINE) $(wildcard flow/$(1)/*) $(FLOORPLAN_SCRIPTS) $(3)))
+  $(2) constraints/$(1).sdc $(OUTLINE) $(filter-out $(LATER_SETTINGS),$(wildcard flow/$(1)/*)) \
+  $(FLOORPLAN_SCRIPTS) $(3)))
 
 $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/place/floorplan.sha $(2) $(OUTLINE) $(3)
 	mkdir -p $$(@D)
@@ -149,17 +155,51 @@ $(eval $(call floorplan_rules,txu_front,$(FRONT_NETLIST),))
 
 place-front: $(BUILD)/txu_front/check/check.txt
 
-# Abstract: one session a corner, from constraints without the port driver,
-# which the view would otherwise count into every arc.
+# Clock tree from the placement, global route from the tree, detailed route
+# and fill from the global route, and the final DEF and GDS from the routed
+# design. cts.mk adds its settings to config.mk, and route.mk to cts.mk.
+FRONT       := $(call results,txu_front)
+FRONT_STAMP := $(BUILD)/txu_front/place
+FRONT_FINAL := $(BUILD)/txu_front/final
+
+CTS_SCRIPTS   := flow/txu_front/cts.mk flow/post_cts.tcl flow/slack.tcl tools/hooks/cts.tcl
+ROUTE_SCRIPTS := $(CTS_SCRIPTS) flow/txu_front/route.mk flow/post_grt.tcl flow/post_final.tcl
+
+$(eval $(call stamp,$(FRONT_STAMP)/cts.sha,,$(FRONT)/3_place.odb constraints/txu_front.sdc $(CTS_SCRIPTS)))
+$(eval $(call stamp,$(FRONT_STAMP)/grt.sha,,$(FRONT)/4_cts.odb $(ROUTE_SCRIPTS)))
+$(eval $(call stamp,$(FRONT_STAMP)/route.sha,,$(FRONT)/5_1_grt.odb $(ROUTE_SCRIPTS)))
+$(eval $(call stamp,$(FRONT_STAMP)/final.sha,,$(FRONT)/5_route.odb $(ROUTE_SCRIPTS)))
+
+$(FRONT)/4_cts.odb: $(FRONT_STAMP)/cts.sha $(FRONT)/3_place.odb
+	$(call flow,txu_front,cts) do-cts
+
+$(FRONT)/5_1_grt.odb: $(FRONT_STAMP)/grt.sha $(FRONT)/4_cts.odb
+	$(call flow,txu_front,route) do-5_1_grt
+
+$(FRONT)/5_route.odb: $(FRONT_STAMP)/route.sha $(FRONT)/5_1_grt.odb
+	$(call flow,txu_front,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FRONT_FINAL)/final.def $(FRONT_FINAL)/final.gds &: $(FRONT_STAMP)/final.sha $(FRONT)/5_route.odb
+	$(call flow,txu_front,route) do-finish do-gds
+	mkdir -p $(FRONT_FINAL)
+	cp $(FRONT)/6_final.def $(FRONT_FINAL)/final.def
+	cp $(FRONT)/6_final.gds $(FRONT_FINAL)/final.gds
+
+route-front: $(FRONT)/5_route.odb
+final-front: $(FRONT_FINAL)/final.def $(FRONT_FINAL)/final.gds
+
+# Abstract of the routed partition: one session a corner, from constraints
+# without the port driver, which the view would otherwise count into every
+# arc.
 ABSTRACT := $(BUILD)/txu_front/abstract
 ABSTRACT_VIEWS := $(ABSTRACT)/txu_front.lef \
   $(foreach corner,slow typ fast,$(ABSTRACT)/txu_front_$(corner).lib)
 
 abstract-front: $(ABSTRACT_VIEWS)
 
-$(ABSTRACT_VIEWS) &: $(call results,txu_front)/3_place.odb flow/abstract.tcl
+$(ABSTRACT_VIEWS) &: $(FRONT_FINAL)/final.def flow/abstract.tcl
 	mkdir -p $(ABSTRACT)
-	grep -v '^set_driving_cell' $(call results,txu_front)/3_place.sdc > $(ABSTRACT)/views.sdc
+	grep -v '^set_driving_cell' $(FRONT)/6_final.sdc > $(ABSTRACT)/views.sdc
 	for corner in slow typ fast; do \
 	  $(call flow,txu_front) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(ABSTRACT); \
@@ -171,6 +211,95 @@ $(ABSTRACT_VIEWS) &: $(call results,txu_front)/3_place.odb flow/abstract.tcl
 $(eval $(call floorplan_rules,bayfield_txu,$(TOP_NETLIST),$(ABSTRACT_VIEWS)))
 
 place-top: place-front $(BUILD)/bayfield_txu/check/check.txt
+
+# Clock trees, repair, routing and the final DEF and GDS of the top, staged
+# as for the partition. The partition's GDS is merged into the top's.
+TOP       := $(call results,bayfield_txu)
+TOP_STAMP := $(BUILD)/bayfield_txu/place
+TOP_FINAL := $(BUILD)/bayfield_txu/final
+
+TOP_CTS_SCRIPTS   := flow/bayfield_txu/cts.mk flow/top_pre_cts.tcl flow/top_post_cts.tcl \
+                     flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/top_post_grt.tcl \
+                     flow/top_post_final.tcl flow/top_bumps.tcl
+
+$(eval $(call stamp,$(TOP_STAMP)/cts.sha,,$(TOP)/3_place.odb constraints/bayfield_txu.sdc $(TOP_CTS_SCRIPTS)))
+$(eval $(call stamp,$(TOP_STAMP)/grt.sha,,$(TOP)/4_cts.odb $(TOP_ROUTE_SCRIPTS)))
+$(eval $(call stamp,$(TOP_STAMP)/route.sha,,$(TOP)/5_1_grt.odb $(TOP_ROUTE_SCRIPTS)))
+$(eval $(call stamp,$(TOP_STAMP)/final.sha,,$(TOP)/5_route.odb $(FRONT_FINAL)/final.gds $(TOP_ROUTE_SCRIPTS),\
+  $(TOP)/5_route.odb $(FRONT_FINAL)/final.gds))
+
+$(TOP)/4_cts.odb: $(TOP_STAMP)/cts.sha $(TOP)/3_place.odb
+	$(call flow,bayfield_txu,cts) do-cts
+
+$(TOP)/5_1_grt.odb: $(TOP_STAMP)/grt.sha $(TOP)/4_cts.odb
+	$(call flow,bayfield_txu,route) do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP_STAMP)/route.sha $(TOP)/5_1_grt.odb
+	$(call flow,bayfield_txu,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds &: $(TOP_STAMP)/final.sha $(TOP)/5_route.odb $(FRONT_FINAL)/final.gds
+	$(call flow,bayfield_txu,route) do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP)/6_final.def $(TOP_FINAL)/final.def
+	cp $(TOP)/6_final.gds $(TOP_FINAL)/final.gds
+
+.PHONY: route-top final-top
+
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The partition's placed netlist, with its scan chains stitched, against the
+# partition RTL. The RTL ties scan_out low, so scan_out is taken off both
+# sides, and scan_en is held low. FRONT_EQUIV_NETLIST and FRONT_EQUIV_DIR can
+# point the same check at another netlist (tests/equiv_bad.sh).
+FRONT_PLACED        := $(BUILD)/txu_front/check/txu_front.v
+FRONT_EQUIV_NETLIST ?= $(FRONT_PLACED)
+FRONT_EQUIV_DIR     ?= $(BUILD)/txu_front/equiv
+FRONT_EQUIV_LIBS    := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),,$(lib)))
+
+$(FRONT_PLACED): $(BUILD)/txu_front/check/check.txt
+	@test -f $@ || { echo "$@ is missing: rerun the placement check"; exit 1; }
+
+equiv-front: $(FRONT_EQUIV_NETLIST)
+	$(call equivalence,txu_front,$(FRONT_EQUIV_DIR))
+
+equiv-front-bad: $(FRONT_PLACED)
+	tests/equiv_bad.sh $(FRONT_PLACED) $(BUILD)/equiv/bad
+
+equiv-front: EQUIV_RTL          = $(FRONT_RTL)
+equiv-front: EQUIV_NETLIST      = $(FRONT_EQUIV_NETLIST)
+equiv-front: EQUIV_STAGES       = $(BUILD)/txu_front/synth/stages
+equiv-front: EQUIV_LIBS         = $(FRONT_EQUIV_LIBS)
+equiv-front: EQUIV_BLACKBOX     =
+equiv-front: EQUIV_CLOCKS       = clk
+equiv-front: EQUIV_RESETS       = rst_n=0
+equiv-front: EQUIV_RESET_CYCLES = 2
+equiv-front: EQUIV_CONSTANTS    = scan_en=0
+equiv-front: EQUIV_REMOVE_PORTS = scan_out
+
+# The top's synthesized netlist against the top RTL, with the partition as a
+# black box. Scan is not stitched at this stage, so no port is taken off.
+# The tag, miss and fill units still leave nets undriven, so an x of the
+# reference may take any value (EQUIV_GOLDEN_X = dont_care) until they are
+# complete.
+equiv-top: $(TOP_NETLIST)
+	$(call equivalence,bayfield_txu,$(BUILD)/bayfield_txu/equiv)
+
+equiv-top: EQUIV_RTL          = $(TOP_RTL)
+equiv-top: EQUIV_NETLIST      = $(TOP_NETLIST)
+equiv-top: EQUIV_STAGES       = $(BUILD)/bayfield_txu/synth/stages
+equiv-top: EQUIV_LIBS         = $(FRONT_EQUIV_LIBS) $(MACRO_LIBS)
+equiv-top: EQUIV_BLACKBOX     = txu_front
+equiv-top: EQUIV_CLOCKS       = clk axi_clk
+equiv-top: EQUIV_RESETS       = rst_n=0 axi_rst_n=0
+equiv-top: EQUIV_RESET_CYCLES = 2
+equiv-top: EQUIV_CONSTANTS    = scan_en=0
+equiv-top: EQUIV_REMOVE_PORTS =
+equiv-top: EQUIV_GOLDEN_X     = dont_care
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -190,3 +319,75 @@ doc/images/bayfield_txu.png: $(BUILD)/bayfield_txu/check/check.txt flow/image.tc
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS) $(ABSTRACT)/txu_front.lef' \
 	  IMAGE_DEF=$(BUILD)/bayfield_txu/check/bayfield_txu.def IMAGE=$(PROJECT)/$@ \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/bayfield_txu/check/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: ci model
+
+# The checks run at every landing.
+ci:
+	bash tests/ci.sh
+
+# Murphi models of the miss, fill and replay protocol, outside CI.
+model:
+	$(MAKE) -C model/murphi
+
+# ----------------------------------------------------------------------------
+# Scan flush and reset simulation
+# ----------------------------------------------------------------------------
+.PHONY: scan-front scan-top scan-bad reset-x reset-x-netlist reset-x-bad
+
+SIM_MODELS  := $(wildcard rtl/models/*.sv)
+CELL_MODELS := --liberty $(SLOW_LIBS) --cells scripts/scan_cells.v --models $(SIM_MODELS)
+
+# The chains are flushed on the placed netlists in mode shift. The netlists
+# are not made here, so a missing one fails the check and never starts the
+# layout. The top's partition instance is filled by the partition's own
+# netlist.
+SCAN_DIR           := $(BUILD)/scan
+SCAN_FRONT_NETLIST ?= $(BUILD)/txu_front/check/txu_front.v
+SCAN_TOP_NETLIST   ?= $(BUILD)/bayfield_txu/check/bayfield_txu.v
+SCAN_FRONT_DIR     ?= $(SCAN_DIR)/txu_front
+SCAN_TOP_DIR       ?= $(SCAN_DIR)/bayfield_txu
+
+# $(call scan_flush,NETLIST,DIR[,PARTITION NETLIST])
+define scan_flush
+python3 scripts/scan_flush.py prepare --netlist $(1) $(if $(3),--block $(3)) $(CELL_MODELS) --out $(2)
+$(call simulate,$(2)/files.f,scan_tb,$(2)/sim.log)
+python3 scripts/scan_flush.py check --out $(2)
+endef
+
+scan-front:
+	$(call scan_flush,$(SCAN_FRONT_NETLIST),$(SCAN_FRONT_DIR))
+
+scan-top:
+	$(call scan_flush,$(SCAN_TOP_NETLIST),$(SCAN_TOP_DIR),$(SCAN_FRONT_NETLIST))
+
+scan-bad:
+	tests/scan_bad.sh $(SCAN_FRONT_NETLIST) $(SCAN_DIR)/bad
+
+# The top starts from all X with idle inputs, and both resets are held low
+# for 16 core cycles. The units' own assertions are dropped, because they
+# belong to the functional testbench and would end the run on a value that
+# is still unknown before the check has seen it.
+RESET_X_DIR   ?= $(BUILD)/reset_x
+RESET_X_RTL   ?= $(TOP_RTL)
+RESET_X_BENCH := tests/reset_x_tb.sv
+RESET_X_PASS  := reset_x: every control output known
+
+reset-x:
+	mkdir -p $(RESET_X_DIR)/rtl
+	printf '%s\n' $(abspath $(RESET_X_RTL) $(SIM_MODELS) scripts/scan_cells.v $(RESET_X_BENCH)) \
+	  > $(RESET_X_DIR)/rtl/files.f
+	$(call simulate,$(RESET_X_DIR)/rtl/files.f,reset_x_tb,$(RESET_X_DIR)/rtl/sim.log,$(SIMULATION_NO_ASSERT))
+	grep '^$(RESET_X_PASS)' $(RESET_X_DIR)/rtl/sim.log
+
+reset-x-netlist:
+	python3 scripts/scan_flush.py models --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_FRONT_NETLIST) \
+	  $(CELL_MODELS) --bench $(RESET_X_BENCH) --out $(RESET_X_DIR)/netlist
+	$(call simulate,$(RESET_X_DIR)/netlist/files.f,reset_x_tb,$(RESET_X_DIR)/netlist/sim.log,$(SIMULATION_NO_ASSERT))
+	grep '^$(RESET_X_PASS)' $(RESET_X_DIR)/netlist/sim.log
+
+reset-x-bad:
+	tests/reset_x_bad.sh $(RESET_X_DIR)/bad

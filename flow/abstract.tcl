@@ -7,10 +7,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(ABSTRACT_DIR)/views.sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 set name   $::env(DESIGN_NAME)
