@@ -68,6 +68,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_axi +seed=5",
       "+test=peak",
+      "+test=peak2",
       "+test=workload",
       "+test=golden +seed=6"
     ]

@@ -376,8 +376,9 @@ the way it writes, and each hit at edge 2 uses its way, lookup 0 before
 lookup 1. A fill in the same cycle as a hit in its set takes the fill's use
 alone. The pseudo-LRU way is ``{b0, b1}`` or ``{b0, b2}`` as ``b0`` names.
 When both ways of the named pair have pending fills the other pair is taken,
-and when the named way has a pending fill the other way of its pair is
-taken.
+and the way within the pair taken is then named by that pair's own bit.
+When the named way has a pending fill the other way of its pair is taken.
+The victim is chosen from the state before the uses of the same cycle.
 
 7.2 Fill
 --------
@@ -557,7 +558,9 @@ The peak workload uses the same texture with pixels one texel apart
 tile. Each quad then gives one beat of one line, and the unit must accept
 one quad a cycle. The same holds when each footprint spans two
 horizontally adjacent tiles, because the two line groups of its beat take
-the two lookups of one cycle.
+the two lookups of one cycle. When each footprint spans the corner of four
+tiles, its four line groups take two cycles, and the unit accepts one quad
+every two cycles.
 
 11.3 Merge window
 -----------------

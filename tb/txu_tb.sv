@@ -979,6 +979,312 @@ module txu_tb;
     program_desc(1, 39'h10_0000, 9, 9, 9);
   endtask
 
+  // ==========================================================================
+  // Replacement and fill timing cases
+  // ==========================================================================
+
+  txu_tb_cache_set cache_sets[128];
+
+  // Tile (x, y) of descriptor 1 at level 0 is line base + 128 y + x, in set x
+  function automatic logic [38:0] tile_line(int tile_x, int tile_y);
+    return 39'(64'h10_0000 + 128 * tile_y + tile_x);
+  endfunction
+
+  // Rows 3 of tile (x, y) and 0 to 1 of tile (x, y + 1): groups of 4 and 2
+  function automatic logic [287:0] vertical_quad(int n, int tile_x, int tile_y);
+    int x[4], y[4];
+    x = '{4 * tile_x, 4 * tile_x + 1, 4 * tile_x, 4 * tile_x + 1};
+    y = '{4 * tile_y + 3, 4 * tile_y + 3, 4 * tile_y + 4, 4 * tile_y + 4};
+    return block_quad(n, 0, x, y, 4'hF);
+  endfunction
+
+  // Columns 2 to 3 of tile (x, y) and 0 of tile (x + 1, y): groups of 3 and 3
+  function automatic logic [287:0] horizontal_quad(int n, int tile_x, int tile_y);
+    int x[4], y[4];
+    x = '{4 * tile_x + 2, 4 * tile_x + 3, 4 * tile_x + 2, 4 * tile_x + 3};
+    y = '{4 * tile_y, 4 * tile_y, 4 * tile_y + 1, 4 * tile_y + 1};
+    return block_quad(n, 0, x, y, 4'hF);
+  endfunction
+
+  task automatic restart_core();
+    rst_n <= 1'b0;
+    @(posedge clk);
+    regs.clear();
+    quad_queue.delete();
+    wait_cycles(12);
+    rst_n <= 1'b1;
+    wait_credits();
+    program_desc(1, 39'h10_0000, 9, 9, 9);
+    foreach (cache_sets[s]) begin
+      if (cache_sets[s] == null) cache_sets[s] = new();
+      cache_sets[s].clear();
+    end
+  endtask
+
+  function automatic bit cached(logic [38:0] line);
+    return cache_sets[line[6:0]].find(line) >= 0;
+  endfunction
+
+  // Model the lookups of one quad in lookup order and return the miss ids due
+  function automatic void model_lookups(logic [38:0] lines[$], ref logic [47:0] due[$]);
+    txu_tb_cache_set entry;
+    int way;
+    foreach (lines[i]) begin
+      entry = cache_sets[lines[i][6:0]];
+      way   = entry.find(lines[i]);
+      if (way >= 0) begin
+        entry.use_way(way);
+      end else if (entry.find_pending(lines[i]) < 0) begin
+        way = entry.victim();
+        if (way < 0) begin
+          fail($sformatf("model: no victim for line %h", lines[i]));
+          continue;
+        end
+        entry.reserve(way, lines[i]);
+        due.push_back({lines[i][6:0], 2'(way), lines[i]});
+      end
+    end
+  endfunction
+
+  function automatic void check_request(logic [47:0] want, int index);
+    logic [47:0] seen;
+    if (index >= l1.taken.size()) begin
+      fail($sformatf("no miss for line %h, expected id %h", want[38:0], want[47:39]));
+      return;
+    end
+    seen = {l1.taken[index].id, l1.taken[index].line};
+    if (seen !== want)
+      fail($sformatf("miss %0d: line %h id %h (way %0d), expected line %h id %h (way %0d)",
+                     index, seen[38:0], seen[47:39], seen[40:39], want[38:0], want[47:39],
+                     want[40:39]));
+  endfunction
+
+  // One quad alone: lookups modelled, requests checked, fills and replays applied
+  task automatic cache_step(logic [287:0] quad, logic [38:0] lines[$]);
+    logic [47:0] due[$];
+    int          earlier;
+    earlier = l1.taken.size();
+    model_lookups(lines, due);
+    send(quad);
+    drain("replacement step");
+    if (l1.taken.size() - earlier != due.size())
+      fail($sformatf("%0d misses for lines %p, expected %0d", l1.taken.size() - earlier,
+                     lines, due.size()));
+    foreach (due[i]) begin
+      check_request(due[i], earlier + i);
+      cache_sets[due[i][47:41]].fill(int'(due[i][40:39]));
+    end
+  endtask
+
+  // Misses into full sets while fills are held, then the fills one at a time
+  task automatic cache_pending(int tile_x, int tile_y, int count);
+    logic [47:0] due[$];
+    logic [38:0] lines[$];
+    logic [38:0] line;
+    int          earlier, waited, fills, row;
+    l1.order     = l1.ORDER_OLDEST;
+    l1.allowance = 0;
+    for (int i = 0; i < count; i++) begin
+      // Hit a cached way between misses so the pointer moves under the pending way
+      if (chance(60)) begin
+        row  = pick(0, 7);
+        line = tile_line(tile_x, row);
+        if (cached(line)) begin
+          lines = '{line};
+          model_lookups(lines, due);
+          send(tile_quad(1, tile_x, row));
+          wait_cycles(16);
+        end
+      end
+      line = tile_line(tile_x, tile_y + i);
+      if (cached(line) || cache_sets[line[6:0]].find_pending(line) >= 0) continue;
+      earlier = l1.taken.size();
+      lines  = '{line};
+      model_lookups(lines, due);
+      send(tile_quad(1, tile_x, tile_y + i));
+      waited = 0;
+      while (l1.taken.size() == earlier && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (due.size() > 0) check_request(due[due.size() - 1], earlier);
+    end
+
+    foreach (due[i]) begin
+      fills = l1.filled.size();
+      l1.allowance = 1;
+      waited = 0;
+      while ((l1.filled.size() == fills || l1.credits != 2) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(16);
+      cache_sets[due[i][47:41]].fill(int'(due[i][40:39]));
+    end
+    l1.allowance = -1;
+    l1.order     = l1.ORDER_RANDOM;
+    drain("pending fills");
+  endtask
+
+  // One quad for each set or pair of sets, then one drain, so that each set
+  // sees at most one quad before its misses are checked
+  localparam int ROUND_RANDOM     = 0;
+  localparam int ROUND_SINGLE     = 1;
+  localparam int ROUND_HORIZONTAL = 2;
+  localparam int ROUND_VERTICAL   = 3;
+
+  task automatic cache_round(int kind = ROUND_RANDOM, int row = 0);
+    logic [38:0] lines[$];
+    logic [47:0] due[$];
+    logic [47:0] want;
+    int          earlier, tx, ty, found;
+    earlier = l1.taken.size();
+    for (int region = 0; region < 64; region++) begin
+      if (kind == ROUND_SINGLE) begin
+        for (int side = 0; side < 2; side++) begin
+          lines = '{tile_line(2 * region + side, row)};
+          model_lookups(lines, due);
+          send(tile_quad(1, 2 * region + side, row));
+        end
+        continue;
+      end
+      if (kind == ROUND_VERTICAL) begin
+        for (int side = 0; side < 2; side++) begin
+          tx = 2 * region + side;
+          if (cached(tile_line(tx, row)) && cached(tile_line(tx, row + 1))) begin
+            lines = '{tile_line(tx, row + 1), tile_line(tx, row)};
+            model_lookups(lines, due);
+            send(vertical_quad(1, tx, row));
+          end
+        end
+        continue;
+      end
+      tx = 2 * region + pick(0, 1);
+      ty = (kind == ROUND_HORIZONTAL) ? row : pick(0, 4);
+      case ((kind == ROUND_HORIZONTAL) ? 4 : pick(0, 9))
+        0, 1, 2, 3: begin
+          lines = '{tile_line(tx, ty)};
+          model_lookups(lines, due);
+          send(tile_quad(1, tx, ty));
+        end
+        4, 5, 6: begin
+          lines = '{tile_line(2 * region, ty), tile_line(2 * region + 1, ty)};
+          model_lookups(lines, due);
+          send(horizontal_quad(1, 2 * region, ty));
+        end
+        default: begin
+          // Both lookups hit one set, so the order of their uses is defined
+          ty = pick(0, 3);
+          if (cached(tile_line(tx, ty)) && cached(tile_line(tx, ty + 1))) begin
+            lines = '{tile_line(tx, ty + 1), tile_line(tx, ty)};
+            model_lookups(lines, due);
+            send(vertical_quad(1, tx, ty));
+          end
+        end
+      endcase
+    end
+    drain("replacement round");
+
+    if (l1.taken.size() - earlier != due.size())
+      fail($sformatf("%0d misses in a round, expected %0d", l1.taken.size() - earlier, due.size()));
+    for (int i = earlier; i < l1.taken.size(); i++) begin
+      found = -1;
+      foreach (due[k])
+        if (due[k][38:0] == l1.taken[i].line) found = k;
+      if (found < 0) begin
+        fail($sformatf("unexpected miss for line %h", l1.taken[i].line));
+        continue;
+      end
+      want = due[found];
+      check_request(want, i);
+      cache_sets[want[47:41]].fill(int'(want[40:39]));
+      due.delete(found);
+    end
+  endtask
+
+  task automatic directed_replacement();
+    logic [38:0] lines[$];
+    int          sequence_rows[15];
+    $display("case: pseudo-LRU victims after hits in both lookups");
+    restart_core();
+    set_traffic(100, 100, 100, 1, 3);
+
+    // Every set at once, with rows 10 and 20 up standing for a quad across two
+    // sets and one across two rows of a set
+    sequence_rows = '{0, 1, 2, 3, 0, 2, 1, 4, 1, 3, 2, 14, 0, 22, 1};
+    foreach (sequence_rows[i])
+      if (sequence_rows[i] >= 20)      cache_round(ROUND_VERTICAL, sequence_rows[i] - 20);
+      else if (sequence_rows[i] >= 10) cache_round(ROUND_HORIZONTAL, sequence_rows[i] - 10);
+      else                             cache_round(ROUND_SINGLE, sequence_rows[i]);
+
+    for (int ty = 0; ty < 4; ty++) begin
+      lines = '{tile_line(3, ty)};
+      cache_step(tile_quad(1, 3, ty), lines);
+    end
+    lines = '{tile_line(3, 2), tile_line(3, 1)};
+    cache_step(vertical_quad(1, 3, 1), lines);
+    for (int ty = 5; ty >= 0; ty--) begin
+      lines = '{tile_line(3, ty)};
+      cache_step(tile_quad(1, 3, ty), lines);
+    end
+
+    // Lookup 1 alone misses with nothing else outstanding
+    lines = '{tile_line(3, 5)};
+    cache_step(tile_quad(1, 3, 5), lines);
+    lines = '{tile_line(3, 5), tile_line(4, 5)};
+    cache_step(horizontal_quad(1, 3, 5), lines);
+
+    for (int round = 0; round < 16; round++) begin
+      set_traffic(100, round % 3 == 2 ? 40 : 100, 100, 1, 3);
+      cache_round();
+      if (round % 4 == 3) cache_pending(pick(0, 127), pick(8, 20), pick(1, 3));
+    end
+    set_traffic(100, 100, 100, 2, 30);
+  endtask
+
+  // Fills released at each offset into a burst of hits in their own and other sets
+  task automatic directed_fill_timing();
+    int          waited, fills;
+    $display("case: fills against a full hit pipeline");
+    restart_core();
+    set_traffic(100, 100, 100, 1, 2);
+    for (int ty = 0; ty < 3; ty++) send(tile_quad(1, 9, ty));
+    for (int tx = 10; tx < 14; tx++) send(tile_quad(1, tx, 0));
+    drain("fill timing warm-up");
+
+    for (int offset = 0; offset < 24; offset++) begin
+      filter_pct   = (offset % 3 == 2) ? 40 : 100;
+      l1.order     = l1.ORDER_OLDEST;
+      l1.allowance = 0;
+      send(tile_quad(1, 9, 3 + offset));
+      send(horizontal_quad(1, 10, 1 + offset));
+      wait_requests(2);
+      wait_cycles(4);
+
+      fills = l1.filled.size();
+      for (int i = 0; i < 14; i++) begin
+        case (i % 4)
+          0:       send(tile_quad(1, 9, i % 3));
+          1:       send(vertical_quad(1, 9, i % 2));
+          2:       send(tile_quad(1, 10 + (i / 4) % 4, 0));
+          default: send(same_quad(1, 4 * 9 + 1 + i % 2, 4 * (i % 3) + 1, 4'hF));
+        endcase
+      end
+      wait_cycles(offset % 12);
+      l1.allowance = (offset < 12) ? 1 : 2;
+      waited = 0;
+      while (l1.filled.size() == fills && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      l1.allowance = -1;
+      drain("fill in a burst of hits");
+    end
+    l1.order   = l1.ORDER_RANDOM;
+    filter_pct = 100;
+    set_traffic(100, 100, 100, 2, 30);
+  endtask
+
   task automatic test_directed();
     reset_all();
     program_desc(1, 39'h10_0000, 9, 9, 9);
@@ -994,6 +1300,8 @@ module txu_tb;
     directed_stray_fill();
     directed_reset_with_fills();
     directed_reset_registers();
+    directed_replacement();
+    directed_fill_timing();
     set_traffic(50, 50, 50, 2, 40);
     for (int i = 0; i < 40; i++) send(groups_33(1, pick(0, 127), pick(0, 127), pick(0, 127), pick(0, 127)));
     drain("end");
@@ -1343,6 +1651,44 @@ module txu_tb;
     $display("peak latency %0d cycles", fixed_latency);
   endtask
 
+  // Quads across two tiles side by side, then across the corner of four
+  task automatic peak_span(int count, bit corner);
+    int     tx, ty;
+    longint x, y, px[4], py[4];
+    pause_quads();
+    for (int i = 0; i < count; i++) begin
+      tx = pick(0, 15);
+      ty = pick(0, 15);
+      x  = longint'(4 * tx + pick(2, 3)) * 256 + 128 + pick(0, 255);
+      y  = longint'(4 * ty + (corner ? pick(2, 3) : pick(0, 1))) * 256 + 128 + pick(0, 255);
+      px = '{x, x + 256, x, x + 256};
+      py = '{y, y, y + 256, y + 256};
+      send(quad_at(regs.desc[0], 0, px, py, 4'hF, 0, 24, 0, 0));
+    end
+    measure_from = quads_accepted;
+    resume_quads();
+  endtask
+
+  task automatic test_peak2();
+    int count;
+    count = plusarg_int("quads", 4000);
+    reset_all();
+    program_desc(0, 39'd0, 6, 6, 6);
+    set_collapse(4);
+    warm_texture(0);
+    set_traffic(100, 100, 100, 2, 10);
+    check_latency = 1'b1;
+    peak_span(count, 1'b0);
+    measure(count, "peak2_cycles_per_quad", 1.05);
+    $display("peak2 latency %0d cycles", fixed_latency);
+
+    if (plusarg_int("corner", 1) != 0) begin
+      check_latency = 1'b0;
+      peak_span(count / 2, 1'b1);
+      measure(count / 2, "peak4_cycles_per_quad", 2.05);
+    end
+  endtask
+
   task automatic test_workload();
     int     count, level, fraction;
     longint x, y, spacing, px[4], py[4];
@@ -1467,6 +1813,7 @@ module txu_tb;
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
       "peak":       test_peak();
+      "peak2":      test_peak2();
       "workload":   test_workload();
       "golden":     test_golden();
       default:      fail($sformatf("unknown test %s", test_name));

@@ -34,6 +34,7 @@ module txu_tb_l1
   int  latency_max = 30;
   int  order       = ORDER_RANDOM;
   bit  hold        = 1'b0;
+  int  allowance   = -1;
 
   // Results
   int     errors        = 0;
@@ -44,6 +45,8 @@ module txu_tb_l1
   longint cycle         = 0;
 
   request_t    outstanding[$];
+  request_t    taken[$];
+  logic [8:0]  filled[$];
   logic [63:0] random_state = 64'd1;
   int          reset_cycles = 0;
   int          since_reset  = 0;
@@ -154,6 +157,7 @@ module txu_tb_l1
         if (line_outstanding(request.line))
           fail($sformatf("line %h requested again while outstanding", request.line));
         outstanding.push_back(request);
+        taken.push_back(request);
         if (outstanding.size() > 8)
           fail($sformatf("%0d requests outstanding, at most 8", outstanding.size()));
       end
@@ -161,7 +165,7 @@ module txu_tb_l1
       // Pick a due request
       chosen    = -1;
       due_count = 0;
-      if (!hold) begin
+      if (!hold && allowance != 0) begin
         foreach (outstanding[i]) begin
           if (outstanding[i].due <= cycle) begin
             due_count++;
@@ -185,7 +189,9 @@ module txu_tb_l1
         fill_valid <= 1'b1;
         fill_id    <= outstanding[chosen].id;
         fill_data  <= line_image(outstanding[chosen].line);
+        filled.push_back(outstanding[chosen].id);
         outstanding.delete(chosen);
+        if (allowance > 0) allowance--;
         credits--;
         fills++;
       end else begin

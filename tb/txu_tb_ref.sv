@@ -392,6 +392,74 @@ package txu_tb_ref;
   endfunction
 
   // ==========================================================================
+  // Cache set model
+  // ==========================================================================
+
+  class txu_tb_cache_set;
+    logic [38:0] line[4];
+    logic [3:0]  valid;
+    logic [3:0]  pending;
+    logic [2:0]  plru;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (line[w]) line[w] = '0;
+      valid   = '0;
+      pending = '0;
+      plru    = '0;
+    endfunction
+
+    function void use_way(int way);
+      plru[0] = ~way[1];
+      if (way[1]) plru[2] = ~way[0];
+      else        plru[1] = ~way[0];
+    endfunction
+
+    function int find(logic [38:0] address);
+      for (int w = 0; w < 4; w++)
+        if (valid[w] && line[w] == address) return w;
+      return -1;
+    endfunction
+
+    function int find_pending(logic [38:0] address);
+      for (int w = 0; w < 4; w++)
+        if (pending[w] && line[w] == address) return w;
+      return -1;
+    endfunction
+
+    // Way to reserve for a new line, -1 when every way is pending
+    function int victim();
+      logic [3:0] free;
+      logic       pair;
+      logic       half;
+      free = ~pending;
+      for (int w = 0; w < 4; w++)
+        if (!valid[w] && free[w]) return w;
+      if (free == 4'd0) return -1;
+      pair = plru[0];
+      if (!free[{pair, 1'b0}] && !free[{pair, 1'b1}]) pair = ~pair;
+      half = pair ? plru[2] : plru[1];
+      if (!free[{pair, half}]) half = ~half;
+      return int'({pair, half});
+    endfunction
+
+    function void reserve(int way, logic [38:0] address);
+      line[way]    = address;
+      valid[way]   = 1'b0;
+      pending[way] = 1'b1;
+    endfunction
+
+    function void fill(int way);
+      valid[way]   = 1'b1;
+      pending[way] = 1'b0;
+      use_way(way);
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Register model
   // ==========================================================================
 
