@@ -33,9 +33,9 @@ run_step() {
   fi
 }
 
-# Sign-off: sources, benches and mutants
-run_step signoff_front  signoff run signoff/txu_front.toml    --only lock,design,bench --out $OUT/signoff_front
-run_step signoff_top    signoff run signoff/bayfield_txu.toml --only lock,design,bench --out $OUT/signoff_top
+# Sign-off: sources, benches, coverage and mutants
+run_step signoff_front  signoff run signoff/txu_front.toml    --only lock,design,bench,coverage,mutants -j 8 --out $OUT/signoff_front
+run_step signoff_top    signoff run signoff/bayfield_txu.toml --only lock,design,bench,coverage,mutants -j 8 --out $OUT/signoff_top
 
 # Models and own checks
 run_step model_selftest python3 model/txu_model.py selftest
