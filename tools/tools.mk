@@ -31,3 +31,4 @@ include $(PROJECT)/tools/equiv.mk
 # Simulation
 # ----------------------------------------------------------------------------
 include $(PROJECT)/tools/sim.mk
+include $(PROJECT)/tools/flat_timing.mk
