@@ -21,7 +21,7 @@ Run                Commit      Level      Stage         WNS       TNS     Hold  
 trial placement    235abba     txu_front  placement     +8.4      0       -0.5   -         -     8,096   ``trial_placement.rst``
 trial placement    235abba     top        placement     +51.3     0       -7.7   -         -     8,270   ``trial_placement.rst``
 select loop        769503c     txu_front  placement     +63.6     0       -      -         -     -       ``trial_placement.rst``
-route and views    d278918     txu_front  final         +28.6     0       +18.6  0         0     9,049   ``txu_front_route.rst``
+route and views    494588d     txu_front  final         +28.6     0       +18.6  0         0     9,049   ``txu_front_route.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

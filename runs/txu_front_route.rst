@@ -13,7 +13,7 @@ Run: txu_front clock tree, routing and views
 The partition was taken from its placed database through the clock tree,
 timing repair, global and detailed routing and fill to a GDS, a final DEF
 and its abstract views (``make final-front abstract-front NUM_CORES=8``,
-commit d278918 with the layout flow of this record not yet committed).
+RTL of commit d278918, layout flow of commit 494588d).
 Timing is repaired at SS and FF together with 10 ps of hold margin, and
 the constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival. Signals route on M2 to M7 with
