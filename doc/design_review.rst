@@ -53,8 +53,8 @@ names are the testbench runs (``+test=NAME``) and the runs recorded in
    * - R6
      - major
      - 8 output entries cover only 8 of the 9 cycles from allocation to the free reaching the scheduler.
-     - 10 entries, sized from the whole loop.
-     - ``peak``.
+     - Sized from the whole loop. The cycle model then showed that complete beats also wait in order behind older ones, so the queue has 16 entries (2.25 cycles a quad at 10, 1.92 at 16).
+     - ``peak``, ``workload``, cycle model.
    * - R7
      - major
      - The throughput holds only at 16 taps and 1:1 scale, and a choice by area alone would take 8 taps.
@@ -96,6 +96,15 @@ names are the testbench runs (``+test=NAME``) and the runs recorded in
      - Windows are admitted and entries allocated in order.
      - Pipeline model (deadlock) and ``directed``.
 
+1.1 State
+---------
+
+Every testbench run named above passed on the RTL at commit 1f72592, and
+every configuration of the two Murphi models passed (``make model``). The
+select loop of R5 has +119.3 ps at SS in the partition's sign-off timing
+(``runs/txu_front_route.rst``). The partition's static drop passed its 0.5%
+in its first whole sign-off run. The top's drop of R13 has not been run.
+
 2. Second review
 ================
 
@@ -124,8 +133,8 @@ state of the design.
    * - S3
      - major
      - The top's IR analysis carries no load for the partition.
-     - Open: the partition's power from its own run is to be entered as a load on its supply pins in the top's analysis.
-     - Not built yet.
+     - The sign-off command loads a hardened block with the power of its own run by default, and the top's configuration does not override it. This is to be confirmed in the top's first whole run.
+     - Top sign-off ``ir`` (not run yet).
    * - S4
      - major
      - A descriptor rewritten in two writes while accepted quads wait gives a mix of old and new bases.
