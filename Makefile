@@ -218,15 +218,16 @@ TOP       := $(call results,bayfield_txu)
 TOP_STAMP := $(BUILD)/bayfield_txu/place
 TOP_FINAL := $(BUILD)/bayfield_txu/final
 
+# The final report's scripts are stamped by the final stage alone.
 TOP_CTS_SCRIPTS   := flow/bayfield_txu/cts.mk flow/top_pre_cts.tcl flow/top_post_cts.tcl \
                      flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl
-TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/top_post_grt.tcl \
-                     flow/top_post_final.tcl flow/top_bumps.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/top_post_grt.tcl
+TOP_FINAL_SCRIPTS := $(TOP_ROUTE_SCRIPTS) flow/top_post_final.tcl flow/top_bumps.tcl
 
 $(eval $(call stamp,$(TOP_STAMP)/cts.sha,,$(TOP)/3_place.odb constraints/bayfield_txu.sdc $(TOP_CTS_SCRIPTS)))
 $(eval $(call stamp,$(TOP_STAMP)/grt.sha,,$(TOP)/4_cts.odb $(TOP_ROUTE_SCRIPTS)))
 $(eval $(call stamp,$(TOP_STAMP)/route.sha,,$(TOP)/5_1_grt.odb $(TOP_ROUTE_SCRIPTS)))
-$(eval $(call stamp,$(TOP_STAMP)/final.sha,,$(TOP)/5_route.odb $(FRONT_FINAL)/final.gds $(TOP_ROUTE_SCRIPTS),\
+$(eval $(call stamp,$(TOP_STAMP)/final.sha,,$(TOP)/5_route.odb $(FRONT_FINAL)/final.gds $(TOP_FINAL_SCRIPTS),\
   $(TOP)/5_route.odb $(FRONT_FINAL)/final.gds))
 
 $(TOP)/4_cts.odb: $(TOP_STAMP)/cts.sha $(TOP)/3_place.odb
@@ -391,3 +392,90 @@ reset-x-netlist:
 
 reset-x-bad:
 	tests/reset_x_bad.sh $(RESET_X_DIR)/bad
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+.PHONY: flat-timing flat-timing-bad
+
+# Both routed levels are timed in one session for each mode and corner, with
+# the partition's netlist and parasitics read under u_front, and compared
+# with each level's own sign-off. FLAT_SOURCE selects the inputs: signoff
+# (the sign-off runs' exports), flow (the layout flow's results) or estimate
+# (the top's latest database with placement wires, until the top is routed).
+# Each input can also be named alone, and % stands for the corner.
+FLAT_DIR          ?= $(BUILD)/flat_timing
+FLAT_SOURCE       ?= signoff
+FLAT_TOP_RUN      ?= $(BUILD)/signoff/bayfield_txu
+FLAT_FRONT_RUN    ?= $(BUILD)/signoff/txu_front
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      ?= SS TT FF
+FLAT_PERIOD_SCALE ?= 1
+FLAT_PATHS        ?= 10
+FLAT_ESTIMATE     := $(BUILD)/flat_timing/estimate
+FLAT_TOP_DB       ?= $(lastword $(wildcard $(TOP)/4_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_route.odb))
+
+ifeq ($(FLAT_SOURCE),flow)
+FLAT_TOP_NETLIST   ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF      ?= $(TOP)/6_final.spef
+FLAT_FRONT_NETLIST ?= $(FRONT)/6_final.v
+FLAT_FRONT_SPEF    ?= $(FRONT)/6_final.spef
+else ifeq ($(FLAT_SOURCE),estimate)
+FLAT_TOP_NETLIST   ?= $(FLAT_ESTIMATE)/bayfield_txu.v
+FLAT_TOP_SPEF      ?= $(FLAT_ESTIMATE)/bayfield_txu.spef
+FLAT_INPUTS        := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+else
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_RUN)/parasitics/%.spef
+endif
+FLAT_FRONT_NETLIST ?= $(FLAT_FRONT_RUN)/layout/final.v
+FLAT_FRONT_SPEF    ?= $(FLAT_FRONT_RUN)/parasitics/%.spef
+
+# Sign-off drops the when condition of the clock gates' CLK to GCLK arcs.
+# With it, OpenSTA passes no edge through a gate whose ENA or SE is held and
+# leaves the gate's registers untimed. The run-time copies of the sequential
+# views drop it the same way.
+FLAT_LIBERTY  := $(BUILD)/flat_timing/liberty
+FLAT_SEQ_LIBS := $(foreach corner,$(FLAT_CORNERS),$(foreach vt,LVT SLVT RVT,\
+                   $(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLAT_LIBS     := $(foreach vt,LVT SLVT RVT, \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_%_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_%_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_%_nldm_211120.lib.gz \
+                   $(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_%_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_%_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+$(FLAT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_\(rise\|fall\);/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $< > $@
+
+# The top's database is read where it lies and never rebuilt from here.
+$(FLAT_ESTIMATE)/bayfield_txu.v $(FLAT_ESTIMATE)/bayfield_txu.spef &: FORCE
+	@test -n "$(FLAT_TOP_DB)" || { echo "flat timing: the top has no database after the tree yet"; exit 1; }
+	mkdir -p $(FLAT_ESTIMATE)
+	FLAT_TOP=bayfield_txu FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_ESTIMATE_DIR=$(FLAT_ESTIMATE) \
+	  FLAT_LIBS='$(SLOW_LIBS) $(MACRO_LIBS) $(ABSTRACT)/txu_front_slow.lib' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(FLAT_ESTIMATOR) scripts/flat_timing_estimate.tcl > $(FLAT_ESTIMATE)/estimate.log 2>&1 \
+	  || { tail -5 $(FLAT_ESTIMATE)/estimate.log; exit 1; }
+
+flat-timing: $(FLAT_SEQ_LIBS) $(FLAT_INPUTS)
+	python3 scripts/flat_timing.py --timer '$(FLAT_TIMER)' --script scripts/flat_timing.tcl \
+	  --out $(FLAT_DIR) --period-scale $(FLAT_PERIOD_SCALE) --paths $(FLAT_PATHS) \
+	  --top bayfield_txu --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --block-instance u_front --block-netlist $(FLAT_FRONT_NETLIST) --block-spef $(FLAT_FRONT_SPEF) \
+	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/bayfield_txu.$(mode).sdc) \
+	  --corners $(FLAT_CORNERS) --libs $(FLAT_LIBS) \
+	  --top-signoff $(FLAT_TOP_RUN)/report.json --block-signoff $(FLAT_FRONT_RUN)/report.json
+
+flat-timing-bad:
+	tests/flat_timing_bad.sh $(BUILD)/flat_timing/bad $(FLAT_FRONT_NETLIST) '$(FLAT_FRONT_SPEF)'
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+
+# Both levels to GDS, the sign-off command on each, and the own checks on the
+# final netlists. It runs outside CI.
+signoff:
+	bash tests/signoff.sh

@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M8 and M9 form the mesh under the bumps; their 20 um pitch puts two M9
-# straps of each net under every bump pad of the 40 um array.
+# M8 and M9 form the mesh under the bumps; their 20 um pitch puts one or two
+# M9 straps of each net under every bump pad of the 40 um array. Straps of
+# 1.6 um need 1.0 um to the next one over a long run.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,8 +24,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

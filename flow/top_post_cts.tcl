@@ -1,0 +1,101 @@
+# ============================================================================
+# top_post_cts.tcl : SRAM clocks, port budgets, repair
+# ============================================================================
+
+source $::env(PROJECT)/flow/slack.tcl
+source $::env(PROJECT)/flow/top_clocks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a copy of the nearest leaf cell of its clock's tree, driven
+# from the same net, so that it is clocked with the registers of that leaf.
+set block  [ord::get_db_block]
+set leaves [tree_leaves]
+set index  0
+foreach entry $::srams_off_tree {
+  lassign $entry name clock
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  set best {}
+  foreach leaf [dict get $leaves $clock] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+  }
+  set leaf [lindex $best 0]
+
+  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clkbuf_$index]
+  set net    [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm [leaf_input $leaf]] connect [[$leaf findITerm [leaf_input $leaf]] getNet]
+  [$buffer findITerm [leaf_output $leaf]] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "SRAM clock pins on the register tree: $index"
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file delete $::env(REPORTS_DIR)/slack.txt
+write_corner_slack $::env(REPORTS_DIR)/slack.txt tree
+write_report $::env(REPORTS_DIR)/4_cts_tree_hung.rpt { report_tree_balance }
+
+source $::env(TREE_REPAIR_TCL)
+estimate_parasitics -placement
+
+# The axi_clk tree is small and comes out far earlier than the core tree.
+# Its root is delayed until the two agree, so that the crossing paths are
+# timed with the skew of one tree.
+balance_clock axi_clk clk slow BUFx4_ASAP7_75t_L 10
+
+# The port budgets are read again against the finished trees.
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_corner_slack $::env(REPORTS_DIR)/slack.txt balanced
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The flow times scan_en at 500 ps of clk into 19,000 enables, which repair
+# then chases ahead of every mission path. Sign-off holds scan_en constant
+# in both modes, so here, in the flow alone, its setup gets five cycles of
+# the capturing clock and its hold stays on the same edge (-end on both, or
+# the hold into axi_clk moves by core cycles). The committed constraints
+# stay as they are, because the mission mode reads them under case
+# analysis, where the exception would match nothing.
+set_multicycle_path -setup -end 5 -from [get_ports scan_en]
+set_multicycle_path -hold  -end 4 -from [get_ports scan_en]
+
+# Hold into the SRAMs read 20 ps worse on extracted wires than on global
+# routes, so up to global routing their clock pins carry more hold
+# uncertainty (SRAM_HOLD_UNCERTAINTY), which is released after it.
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
+
+# Each scan chain link and each SRAM input takes a hold buffer or more, over
+# the repair's default cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_corner_slack $::env(REPORTS_DIR)/slack.txt cts
+
+# ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+write_report $::env(REPORTS_DIR)/4_cts_tree.rpt {
+  report_tree_balance
+  report_sram_hold_buffers
+  report_design_area
+}
