@@ -315,11 +315,11 @@ doc/images/txu_front.png: $(BUILD)/txu_front/check/check.txt flow/image.tcl
 	  IMAGE_DEF=$(BUILD)/txu_front/check/txu_front.def IMAGE=$(PROJECT)/$@ \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/txu_front/check/image.log 2>&1
 
-doc/images/bayfield_txu.png: $(BUILD)/bayfield_txu/check/check.txt flow/image.tcl
+doc/images/bayfield_txu.png: $(TOP_FINAL)/final.def flow/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS) $(ABSTRACT)/txu_front.lef' \
-	  IMAGE_DEF=$(BUILD)/bayfield_txu/check/bayfield_txu.def IMAGE=$(PROJECT)/$@ \
-	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/bayfield_txu/check/image.log 2>&1
+	  IMAGE_DEF=$(TOP_FINAL)/final.def IMAGE=$(PROJECT)/$@ \
+	  openroad -no_splash -exit flow/image.tcl > $(TOP_FINAL)/image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks

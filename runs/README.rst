@@ -22,8 +22,8 @@ trial placement    235abba     txu_front  placement     +8.4      0       -0.5  
 trial placement    235abba     top        placement     +51.3     0       -7.7   -         -     8,270   ``trial_placement.rst``
 select loop        769503c     txu_front  placement     +63.6     0       -      -         -     -       ``trial_placement.rst``
 route and views    494588d     txu_front  final         +28.6     0       +18.6  0         0     9,049   ``txu_front_route.rst``
-top route A        1864cf3     top        final         +42.0     0       +20.0  0         35    16,197  ``bayfield_txu_route.rst``
-top route B        1864cf3     top        final         +61.7     0       +14.2  0         0     16,540  ``bayfield_txu_route.rst``
+top route A        bedbc60     top        final         +42.0     0       +20.0  0         35    16,197  ``bayfield_txu_route.rst``
+top route B        bedbc60     top        final         +61.7     0       +14.2  0         0     16,540  ``bayfield_txu_route.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

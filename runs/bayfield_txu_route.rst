@@ -14,8 +14,7 @@ The top was taken from its placed database through the clock trees,
 timing repair, global and detailed routing and fill to a final DEF and a
 GDS with the partition's GDS merged (``make route-top final-top
 NUM_CORES=8``, RTL of commit d278918, on the routed partition views of
-commit 494588d, with the top's layout flow not yet committed on top of
-commit 1864cf3). Timing is repaired at SS and FF together with 10 ps of
+commit 494588d, with the top's layout flow of commit bedbc60). Timing is repaired at SS and FF together with 10 ps of
 hold margin, and the constraints are read again once the trees are built.
 Signals route on M2 to M7 with clock trunks on M5 to M7, and M8 and M9
 carry the supply alone.

@@ -8,15 +8,18 @@ words a cycle from a 32 KB, 16-bank, four-way texel cache built from 20 SRAM
 macros. It is implemented in ASAP7 at 1.0 GHz as two levels: the front-end
 partition `txu_front` and the top `bayfield_txu`.
 
-![Placed top level](doc/images/bayfield_txu.png)
+![Routed top level](doc/images/bayfield_txu.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-every testbench run; the partition is routed to GDS and the top is being
-routed. The figures below come from the commits named in each row, and the
-runs are recorded in [runs/](runs/README.rst). Open items stand in
-[signoff/pending](signoff/pending).
+every testbench run. Both levels are routed to GDS with positive setup and
+hold slack at every corner in sign-off timing. The partition has had one
+whole sign-off run, in which every check but gate-level simulation passed;
+the top has not had a whole run yet. RTL freeze is not declared. The figures
+below come from the commits named in each row, and the runs are recorded in
+[runs/](runs/README.rst). Open items stand in
+[signoff/pending](signoff/pending), each with its figure and cause.
 
 ## Targets and results
 
@@ -24,14 +27,18 @@ runs are recorded in [runs/](runs/README.rst). Open items stand in
 |---|---|---|---|
 | Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 | testbench `workload`, 1f72592 |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, 1f72592 |
-| Core clock, partition, setup at SS | WNS at least 0 | +28.6 ps | sign-off timing, `txu_front_route.rst`, 494588d |
-| Hold at FF, partition | at least 0 | +6.3 ps | same |
-| Select loop margin for ECO 2 | 100 ps | +119.3 ps | same |
-| Static IR drop, partition | 0.5% | 0.45% (flow estimate) | same |
-| Top level, placed, setup at SS | within 50 ps | +51.3 ps (with stand-ins) | `trial_placement.rst`, 235abba |
+| Core clock 1.0 GHz, setup at SS, partition | WNS at least 0 | +28.6 ps | sign-off, `txu_front_route.rst`, 494588d |
+| Core clock 1.0 GHz, setup at SS, top | WNS at least 0 | +61.7 ps | sign-off timing, `bayfield_txu_route.rst`, bedbc60 |
+| Hold at FF, partition and top | at least 0 | +6.3 ps, +5.9 ps | same runs |
+| Select loop margin for ECO 2 | 100 ps | +119.3 ps | partition sign-off, 494588d |
+| Static IR drop, partition | 0.5% | passes | partition sign-off `ir`, 494588d |
+| Static IR drop, top | 2.5% | 2.18% VDD, 2.32% VSS (flow estimate) | `bayfield_txu_route.rst`, bedbc60 |
+| DRC and LVS, partition | clean | pass | partition sign-off, 494588d |
 | SLVT share | at most 32% | 5.8% partition, 17.4% top (placed) | `scripts/vt_share.py`, 235abba |
+| Starting utilization | 44% | 43.9% | `flow/outline.py`, bc5e38e |
 | Coverage, lines and branches | 90% | passes | sign-off `coverage`, 1f72592 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off `mutants`, 1f72592 |
+| Gate-level simulation, partition | every run | fails (see pending) | partition sign-off, 494588d |
 | Cells, planned 66,000 | 1.5 times planned per level | 47,967 partition, 69,062 top | synthesis, bc5e38e |
 
 ## Building
