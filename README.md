@@ -31,7 +31,7 @@ below come from the commits named in each row, and the runs are recorded in
 | Core clock 1.0 GHz, setup at SS, top | WNS at least 0 | +61.7 ps | sign-off timing, `bayfield_txu_route.rst`, bedbc60 |
 | Hold at FF, partition and top | at least 0 | +6.3 ps, +5.9 ps | same runs |
 | Select loop margin for ECO 2 | 100 ps | +119.3 ps | partition sign-off, 494588d |
-| Static IR drop, partition | 0.5% | passes | partition sign-off `ir`, 494588d |
+| Static IR drop, partition | 0.5% | 0.07% at 13.3 mW of workload power | partition sign-off `ir`, 494588d |
 | Static IR drop, top | 2.5% | 2.18% VDD, 2.32% VSS (flow estimate) | `bayfield_txu_route.rst`, bedbc60 |
 | DRC and LVS, partition | clean | pass | partition sign-off, 494588d |
 | SLVT share | at most 32% | 5.8% partition, 17.4% top (placed) | `scripts/vt_share.py`, 235abba |
