@@ -24,6 +24,7 @@ select loop        769503c     txu_front  placement     +63.6     0       -     
 route and views    494588d     txu_front  final         +28.6     0       +18.6  0         0     9,049   ``txu_front_route.rst``
 top route A        bedbc60     top        final         +42.0     0       +20.0  0         35    16,197  ``bayfield_txu_route.rst``
 top route B        bedbc60     top        final         +61.7     0       +14.2  0         0     16,540  ``bayfield_txu_route.rst``
+front sign-off     494588d     txu_front  sign-off      +28.6     0       +6.3   -         0     9,049   ``txu_front_signoff.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs
@@ -37,4 +38,6 @@ Run                Commit      Figure                       Value       Record
 cycle model        2bbb919     sustained, cycles a quad     1.915       ``cycle_model.rst``
 testbench          bc5e38e     ``cycles_per_quad``          1.921       ``testbench.rst``
 testbench          bc5e38e     ``peak_cycles_per_quad``     1.005       ``testbench.rst``
+testbench          1f72592     ``peak2_cycles_per_quad``    1.005       sign-off figures
+testbench          1f72592     ``peak4_cycles_per_quad``    2.010       sign-off figures
 =================  ==========  ===========================  ==========  =====================
