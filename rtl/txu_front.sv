@@ -91,6 +91,7 @@ module txu_front (
   logic         lod_busy;
   logic         addrgen_busy;
   logic         sched_busy;
+  logic         merge_busy;
   logic         win_valid;
   logic [3:0]   collapse;
   logic [815:0] descriptors;
@@ -107,7 +108,7 @@ module txu_front (
     .reg_busy      (reg_busy),
     .quad_hold     (quad_hold),
     .quads_drained (lod_idle),
-    .unit_busy     (lod_busy || addrgen_busy || win_valid || sched_busy),
+    .unit_busy     (lod_busy || addrgen_busy || merge_busy || sched_busy),
     .collapse      (collapse),
     .descriptors   (descriptors)
   );
@@ -237,7 +238,8 @@ module txu_front (
     .win_weight      (win_weight),
     .win_half        (win_half),
     .win_alloc_fetch (win_alloc_fetch),
-    .win_last        (win_last)
+    .win_last        (win_last),
+    .busy            (merge_busy)
   );
 
   // ==========================================================================

@@ -27,7 +27,8 @@ module txu_merge (
   output logic [127:0]  win_weight,
   output logic [15:0]   win_half,
   output logic [15:0]   win_alloc_fetch,
-  output logic          win_last
+  output logic          win_last,
+  output logic          busy
 );
 
   // --------------------------------------------------------------------------
@@ -248,6 +249,7 @@ module txu_merge (
   end
 
   assign win_valid       = rank_valid_q;
+  assign busy            = compare_valid_q || rank_valid_q;
   assign win_fetch_valid = rank_fetch_leader_q;
   assign win_group_count = rank_group_count_q;
   assign win_line        = rank_lines_q;
