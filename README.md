@@ -16,7 +16,9 @@ The design is **not signed off**. The RTL is complete at full size and passes
 every testbench run. Both levels are routed to GDS with positive setup and
 hold slack at every corner in sign-off timing. The partition has had one
 whole sign-off run, in which every check but gate-level simulation passed;
-the top has not had a whole run yet. RTL freeze is not declared. The figures
+the top has not had a whole run yet. The routed layouts are of the RTL before
+the STATUS.BUSY fix of commit eb8ec02, which adds two gates to the partition.
+RTL freeze is not declared. The figures
 below come from the commits named in each row, and the runs are recorded in
 [runs/](runs/README.rst). Open items stand in
 [signoff/pending](signoff/pending), each with its figure and cause.
@@ -36,8 +38,8 @@ below come from the commits named in each row, and the runs are recorded in
 | DRC and LVS, partition | clean | pass | partition sign-off, 494588d |
 | SLVT share | at most 32% | 5.8% partition, 17.4% top (placed) | `scripts/vt_share.py`, 235abba |
 | Starting utilization | 44% | 43.9% | `flow/outline.py`, bc5e38e |
-| Coverage, lines and branches | 90% | passes | sign-off `coverage`, 1f72592 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off `mutants`, 1f72592 |
+| Coverage, lines and branches | 90% | passes on both levels | sign-off `coverage`, eb8ec02 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 partition, 27 of 30 and 20 of 20 top | sign-off `mutants`, eb8ec02 |
 | Gate-level simulation, partition | every run | fails (see pending) | partition sign-off, 494588d |
 | Cells, planned 66,000 | 1.5 times planned per level | 47,967 partition, 69,062 top | synthesis, bc5e38e |
 
