@@ -633,4 +633,7 @@ when ``max(len_x, len_y) <= 2 * min(len_x, len_y)``. ECO 2 adds a 3-bit
 saturating age counter to the scheduler's select loop that forces the
 oldest window's head group to lookup 0 after four waiting cycles. The base
 keeps both derivative lengths registered and closes the select loop with at
-least 10% of the period to spare.
+least 10% of the period to spare. The layout flow repairs the loop's
+registers against a 130 ps reserve up to global routing, and the loop has
++119.3 ps at SS in the partition's sign-off timing (run record of the
+partition's routing, commit 494588d).
