@@ -95,8 +95,18 @@ module txu_bank_xbar (
   // Checks
   // ==========================================================================
 
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(fill_write && |s2_lane_valid));
       for (int bank = 0; bank < 16; bank++)
         assert ((lane_select[bank] & (lane_select[bank] - 8'd1)) == 8'd0);

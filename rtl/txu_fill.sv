@@ -131,9 +131,19 @@ module txu_fill (
     next_line <= fill_data;
   end
 
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // The L1 sends a fill only under a credit
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       assert (!(fill_valid && head_valid && next_valid && !pop));
   end
 

@@ -209,9 +209,19 @@ module txu_miss (
     take1 = miss[1] ? (miss[0] ? second_free : first_free) : '0;
   end
 
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // The hold threshold keeps a slot for every lookup that can still park
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       assert ((miss[0] == |take0) && (miss[1] == |take1));
   end
 

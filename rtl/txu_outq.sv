@@ -191,8 +191,18 @@ module txu_outq (
   // Checks
   // ==========================================================================
 
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!alloc_valid || 5'(alloc_entry) < 5'(ENTRIES));
       assert (!(|(entry_alloc & (entry_used | entry_leave))));
       for (int entry = 0; entry < ENTRIES; entry++) begin

@@ -175,9 +175,19 @@ module txu_tags (
     end
   end
 
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Issue and replay are held while a fill owns the macros and the banks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!((tag_read || fill_write) && (|s1_valid_next)));
       assert (!(fill_write && (|s2_lane_valid)));
     end
