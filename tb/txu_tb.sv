@@ -1588,6 +1588,9 @@ module txu_tb;
       take_axi();
       @(posedge axi_clk);
       size = 32'(pick(0, 4095));
+      // The write below gives descriptor 13 a new size and its base is read
+      // back after it, so a write to 13 that the reset cut is settled by it
+      if (open_desc == 13) open_desc = -1;
       axi_rst_n <= 1'b1;
       raw_write(12'h1D8, size, 4'hF, response, response_cycle, 1'b0);
       give_axi();
