@@ -604,16 +604,20 @@ The outline follows from the synthesized areas. With ``S`` the standard
 cell area of both levels and the SRAMs, a core of width ``2H`` and height
 ``H``, and a keep-out of ``(H/5)^2``, the starting utilization of 44% gives::
 
-   S          = 7,110 + 11,666 + 12,680 um2 = 31,456 um2
+   S          = 7,114 + 11,666 + 12,680 um2 = 31,460 um2
    H          = sqrt(S / (0.44 * (2 - 0.04))) = 191.0 um, rounded to rows
    core       = 382.32 x 191.16 um
    keep-out   = 38.34 x 38.34 um
-   die        = core plus 2.16 um on each side
+   die        = core plus 2.16 um on each side = 386.64 x 195.48 um
+   die area   = 75,580 um2
 
 The partition is placed at 60% of its own core, because it holds no macros
 and the SRAM pin channels east of it need the width. Its outline is
-68.9 x 172.3 um, 5.4 um inside the core at both ends. These figures come
-from the synthesis of commit bc5e38e and are derived again at RTL freeze.
+65.88 x 180.36 um (core 63.72 x 178.20 um inside a margin of 1.08 um), at
+59.9% of its core, 5.4 um inside the top's core at both ends. These figures
+are those of the frozen RTL (section 15): ``flow/outline.py`` derives them
+from the synthesis of commit d1de01f (48,098 cells in the partition and
+69,062 in the top without it).
 
 Signals route on M1 to M7. M8 and M9 carry power only. The partition's
 grid ends on M7 and the top joins it from M8.
@@ -637,3 +641,12 @@ least 10% of the period to spare. The layout flow repairs the loop's
 registers against a 130 ps reserve up to global routing, and the loop has
 +119.3 ps at SS in the partition's sign-off timing (run record of the
 partition's routing, commit 494588d).
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit d1de01f. The last changes before the freeze
+were the STATUS.BUSY count of the merger's compare stage (commit eb8ec02)
+and the arming of the assertions at the first core reset (commit d1de01f),
+which synthesis removes. A later RTL change needs a reason from a report, a
+review finding or a failing test, and is named here with that reason.
