@@ -4,7 +4,7 @@
 include = "signoff/bayfield_txu.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
-patience = 3
+patience = 6
 
 [files]
 synth = "build/bayfield_txu/synth/bayfield_txu.v"

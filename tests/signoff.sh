@@ -40,6 +40,7 @@ run_step signoff_top   signoff run signoff/bayfield_txu.toml -j "$JOBS" --out bu
 run_step scan_front   make scan-front SCAN_FRONT_NETLIST=$FRONT/6_final.v
 run_step scan_top     make scan-top SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
 run_step reset_x      make reset-x
+run_step reset_x_net  make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
 run_step flat_timing  make flat-timing
 run_step vt_front     python3 scripts/vt_share.py build/txu_front/final/final.def
 run_step vt_top       python3 scripts/vt_share.py build/bayfield_txu/final/final.def --lef build/txu_front/abstract/txu_front.lef
