@@ -11,9 +11,13 @@ Bayfield-TXU runs
 ==============
 
 Each layout run that decided something is listed below, with the stage it
-reached and its figures at SS in mode ``func``. Slack is in ps, area is the
-standard-cell area in um2, and a dash marks a figure that the stage does
-not give. Records of the runs stand beside this file.
+reached and its figures at SS in mode ``func``; the hold of a sign-off row
+is the worst over its corners. Slack is in ps, area is the standard-cell
+area in um2, and a dash marks a figure that the stage does not give. In
+the rows of the frozen layouts, overflow is the global router's last count
+of tracks over capacity; the earlier rows' zeros are not of that count (the
+top's layout B ended global routing with 21 edges over, by its record).
+Records of the runs stand beside this file.
 
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 Run                Commit      Level      Stage         WNS       TNS     Hold   Overflow  DRC   Area    Record
@@ -25,6 +29,9 @@ route and views    494588d     txu_front  final         +28.6     0       +18.6 
 top route A        bedbc60     top        final         +42.0     0       +20.0  0         35    16,197  ``bayfield_txu_route.rst``
 top route B        bedbc60     top        final         +61.7     0       +14.2  0         0     16,540  ``bayfield_txu_route.rst``
 front sign-off     494588d     txu_front  sign-off      +28.6     0       +6.3   -         0     9,049   ``txu_front_signoff.rst``
+frozen layout      d1de01f     txu_front  final         +28.0     0       +22.7  51        0     9,204   ``frozen_layout.rst``
+frozen layout      d1de01f     top        final         +51.5     0       +18.9  32        0     16,591  ``frozen_layout.rst``
+front sign-off 2   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   txu_front_signoff.rst : first whole sign-off run of the partition
+   txu_front_signoff.rst : whole sign-off runs of the partition
    ============================================================================
 
 =========================================
@@ -80,3 +80,68 @@ in how the two are simulated. It is not explained yet.
 ==============
 
 The top's levels check, which needs this run to pass, has not run.
+
+5. Second whole run, frozen RTL
+===============================
+
+The sign-off command ran every check again on the layout of the frozen RTL
+(commit d1de01f, layout record ``frozen_layout.rst``), with the bench of
+commit bbaaf1b and the figures recorded::
+
+  signoff run signoff/txu_front.toml -j 6 --record --out build/signoff/txu_front
+
+It took 38 minutes while the top's layout shared the machine for the first
+six. It ended ``SIGNOFF FAIL`` on one item alone: every gate-level run
+passed, 22 of 22 on both netlists from three random starts and from all
+ones, and the pending row of gate-level simulation had to be removed::
+
+  FAIL  gatesim      22 of 23 items passed, 2057 s
+          fail pending/*: nothing fails under the pending row
+          txu_front:gatesim: remove the row
+  SIGNOFF FAIL txu_front (not signed off): 25 passed; failed: gatesim;
+    not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+    faults, record
+
+The row has since been removed. The two causes of the first run's failures
+were fixed as follows.
+
+- The RTL assertions now judge the state only once the core reset has been
+  seen low (commit d1de01f). Before, the output queue's checks judged the
+  power-up state in the two cycles that the reset synchronizer takes.
+- The reset_axi run's stale descriptor was a fault of the bench, not of the
+  netlists: when the write that an AXI reset cut was to descriptor 13, the
+  bench's settling step put the old descriptor back into its model after
+  the first write after the reset had given descriptor 13 a new size. The
+  RTL failed the same way for bench seeds 7, 10, 15, 27, 28 and 33 of 1 to
+  40. The netlists met the case with seed 5 because the bench drew other
+  values there from cycle 458 on; why their draws differ was not traced.
+  The bench was fixed (commit bbaaf1b), and seeds 1 to 40 then passed on
+  the RTL.
+
+The run's figures, as written to ``runs/signoff.csv``:
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+setup WNS, func, SS / TT / FF   +32.9 / +287.1 / +317.0 ps
+hold WNS, func, SS / TT / FF    +22.9 / +13.3 / +5.6 ps
+setup WNS, shift, SS            +5,599.7 ps
+timed endpoints                 44,348
+clock latency, SS               236 ps
+clock skew                      21.8 ps
+clock slew at the registers     29.4 ps
+power on the workload, TT       13.5 mW
+static drop                     0.07% (0.49 mV)
+placed cells, cell area         62,519, 9,146 um2
+utilization                     81.1%
+router violations, DRC          0, 0
+lines and branches covered      100%, 100%
+mutants caught                  28 of 30, 19 of 20 in control
+==============================  ==============================
+
+Read with this run's SS parasitics and the func constraints in a separate
+OpenSTA session, the worst path into the scheduler's select-loop registers
+(``u_sched.head_*``, ``select_*``, ``pending_q*``, ``occupied_q*``) has
++136.1 ps, from ``u_sched.slot[3].word[0]`` to
+``u_sched.select_fetch_q[16]`` through 15 gates. ECO 2 needs 100 ps.
+
