@@ -99,11 +99,16 @@ names are the testbench runs (``+test=NAME``) and the runs recorded in
 1.1 State
 ---------
 
-Every testbench run named above passed on the RTL at commit 1f72592, and
-every configuration of the two Murphi models passed (``make model``). The
-select loop of R5 has +119.3 ps at SS in the partition's sign-off timing
-(``runs/txu_front_route.rst``). The partition's static drop passed its 0.5%
-in its first whole sign-off run. The top's drop of R13 has not been run.
+Every testbench run named above passed on the RTL frozen at commit d1de01f,
+in the sign-off runs of both levels, and every gate-level run passed on
+both levels' synthesized and final netlists. Every configuration of the two
+Murphi models passed (``make model``). The select loop of R5 has +136.1 ps
+at SS with the partition's sign-off parasitics and constraints
+(``runs/txu_front_signoff.rst``). The four-state reset simulation of R12
+passed on the RTL and on both final netlists (``runs/frozen_layout.rst``).
+For R13, the partition's static drop is 0.07% against its 0.5%, and the
+top's is 2.98% on VDD and 3.19% on VSS against its 2.5%, a miss listed in
+``signoff/pending``.
 
 2. Second review
 ================
@@ -133,8 +138,8 @@ state of the design.
    * - S3
      - major
      - The top's IR analysis carries no load for the partition.
-     - The sign-off command loads a hardened block with the power of its own run by default, and the top's configuration does not override it. This is to be confirmed in the top's first whole run.
-     - Top sign-off ``ir`` (not run yet).
+     - The sign-off command loads a hardened block with the power of its own run by default, and the top's configuration does not override it.
+     - Top sign-off ``power`` and ``ir`` in the top's first whole run, which counted ``txu_front`` with the 13.5 mW of its own run. The top's drop itself fails its 2.5% (``runs/bayfield_txu_signoff.rst``).
    * - S4
      - major
      - A descriptor rewritten in two writes while accepted quads wait gives a mix of old and new bases.
