@@ -626,6 +626,22 @@ module txu_tb;
     return block_quad(n, 0, x, y, 4'hF);
   endfunction
 
+  // Line groups of 8 and 2 fetches in tiles (c, d) and (c + 1, d)
+  function automatic logic [287:0] groups_82(int n, int c, int d);
+    int x[4], y[4];
+    x = '{4 * c + 1, 4 * c + 1, 4 * c + 3, 4 * c + 1};
+    y = '{4 * d, 4 * d + 2, 4 * d + 2, 4 * d};
+    return block_quad(n, 0, x, y, 4'hF);
+  endfunction
+
+  // Line groups of 7 and 3 fetches in tiles (c, d) and (c + 1, d)
+  function automatic logic [287:0] groups_73(int n, int c, int d);
+    int x[4], y[4];
+    x = '{4 * c + 1, 4 * c, 4 * c + 3, 4 * c + 3};
+    y = '{4 * d, 4 * d + 2, 4 * d + 1, 4 * d};
+    return block_quad(n, 0, x, y, 4'hF);
+  endfunction
+
   // Level pinned by the bounds, in quarters of a level
   function automatic logic [287:0] pinned_quad(int n, int x, int y, int quarters,
                                                logic [3:0] mask);
@@ -824,6 +840,25 @@ module txu_tb;
       end
       drain("pairs of windows");
     end
+  endtask
+
+  // The second group sits in the other bank half and does not fit beside the
+  // first, so part of it must stay pending for the next cycle
+  task automatic directed_wide_groups();
+    $display("case: groups of 8 and 2, 7 and 3 across two bank halves");
+    for (int pass = 0; pass < 2; pass++) begin
+      send(groups_82(1, 80, 80));
+      drain("groups of 8 and 2");
+      send(groups_73(1, 82, 80));
+      drain("groups of 7 and 3");
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(groups_82(1, 80, 80));
+      send(groups_73(1, 82, 80));
+      send(groups_82(1, 84 + 2 * i, 81));
+      send(groups_73(1, 84 + 2 * i, 82));
+    end
+    drain("wide groups back to back");
   endtask
 
   task automatic directed_empty_masks();
@@ -1295,6 +1330,7 @@ module txu_tb;
     directed_same_set();
     directed_order();
     directed_two_windows();
+    directed_wide_groups();
     directed_empty_masks();
     directed_desc_rewrite();
     directed_stray_fill();
