@@ -410,6 +410,10 @@ module txu_tb;
 
   logic         held_filter = 1'b0;
   logic [640:0] held_beat   = '0;
+  longint       last_fill   = 0;
+
+  always @(posedge clk)
+    if (rst_n && fill_valid) last_fill = cycle;
 
   always @(posedge clk) begin
     expected_t entry;
@@ -859,6 +863,28 @@ module txu_tb;
       send(groups_73(1, 84 + 2 * i, 82));
     end
     drain("wide groups back to back");
+  endtask
+
+  // A lone miss into an idle unit, so that issue is not yet held when the
+  // fill arrives. Counted from the edge that samples fill_valid: hold at 1,
+  // hold seen at 2, tag read at 3, merge at 4, write at 5, replay enabled at
+  // 6, replay in stage 1 at 7, output register at 12, beat taken at 13.
+  localparam int FILL_TO_BEAT = 13;
+
+  task automatic directed_fill_latency();
+    longint latency;
+    $display("case: fill to beat latency of a lone miss");
+    drain("idle before lone misses");
+    for (int i = 0; i < 8; i++) begin
+      set_traffic(100, 100, 100, 2 + i, 2 + i);
+      send(tile_quad(1, 100 + i, 100 + i % 2));
+      drain("lone miss");
+      latency = last_beat - last_fill;
+      if (latency != FILL_TO_BEAT)
+        fail($sformatf("lone miss %0d: beat %0d cycles after its fill, expected %0d", i,
+                       latency, FILL_TO_BEAT));
+    end
+    set_traffic(100, 100, 100, 2, 30);
   endtask
 
   task automatic directed_empty_masks();
@@ -1331,6 +1357,7 @@ module txu_tb;
     directed_order();
     directed_two_windows();
     directed_wide_groups();
+    directed_fill_latency();
     directed_empty_masks();
     directed_desc_rewrite();
     directed_stray_fill();
