@@ -32,6 +32,8 @@ front sign-off     494588d     txu_front  sign-off      +28.6     0       +6.3  
 frozen layout      d1de01f     txu_front  final         +28.0     0       +22.7  51        0     9,204   ``frozen_layout.rst``
 frozen layout      d1de01f     top        final         +51.5     0       +18.9  32        0     16,591  ``frozen_layout.rst``
 front sign-off 2   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
+top sign-off       d1de01f     top        sign-off      +54.5     0       +7.4   -         0     16,325  ``bayfield_txu_signoff.rst``
+front sign-off 3   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

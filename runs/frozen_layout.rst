@@ -84,3 +84,27 @@ The four-state reset simulation in Poppy found every control output known
 for 400 cycles after reset, on the RTL and on both final netlists::
 
   reset_x: every control output known for 400 cycles after reset
+
+4. Flat timing
+==============
+
+Both levels' final netlists, with the parasitics that their own sign-off
+runs extracted, were timed in one session for each mode and corner
+(``make flat-timing``, after the top's whole run and the partition's third
+run). Every mode and corner met setup and hold. The following lines of its
+summary compare the flat run with the top's own sign-off, which times the
+partition by its Liberty view (slack in ps)::
+
+   mode  corner  setup WNS  hold WNS  top setup  top hold
+   func      SS       32.2      17.7       54.5      17.8
+   func      TT      165.0      10.7      168.7      10.6
+   func      FF      219.0       5.6      222.8       7.4
+  shift      SS     5485.5      17.7     5489.1      17.8
+
+The flat worst setup path lies inside the partition (+32.2 ps against
++32.9 ps in the partition's own run), and so does the flat worst hold
+(+5.6 ps at FF, equal to the partition's own). Hold inside the partition
+changed by at most 0.1 ps between the flat run and the partition alone.
+Across the boundary the tightest paths keep +192.8 ps of setup (partition
+to top) and +16.6 ps of hold (the port ``quad_data`` into the partition's
+first stage), so the views the top used did not hide a miss.

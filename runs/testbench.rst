@@ -47,3 +47,46 @@ the peak run.
 These runs do not exercise the scan ports, and the four-state simulator was
 not used here. Gate-level runs, coverage and mutants are left to the sign-off
 command.
+
+4. Surviving mutants
+====================
+
+The top's first whole sign-off run left three of its 30 drawn mutants
+alive. Two of them are now caught by cases of the ``directed`` run, and the
+third cannot be seen at the ports. Each was applied by hand to a copy of
+the RTL and the bench built against it.
+
+=====================================  ==========  =============================================
+Mutant                                 Result      Failing line with the mutant
+=====================================  ==========  =============================================
+``txu_fill.sv`` 58, wait term at 0     caught      ``lone miss 0: beat 14 cycles after its
+                                                   fill, expected 13`` (all eight lone misses)
+``txu_sched.sv`` 312, bit 1 of a next  caught      ``hang: no beat or quad taken for 20000
+group's size at 0                                  cycles, 1 beats outstanding``
+``txu_outq.sv`` 124, bit 0 of          not         none: every run's output equals the
+``entry_written`` set on a leave       observable  unmutated RTL's
+=====================================  ==========  =============================================
+
+The fill mutant leaves the wait state after one cycle and enters it again
+from idle, so the tag read still waits for the hold. It only adds a cycle
+to a fill that arrives while issue is not held, so the new case sends eight
+lone misses into an idle unit and requires each beat exactly 13 cycles
+after the edge that samples ``fill_valid``.
+
+The scheduler mutant drops bit 1 of the size of a window's next line group.
+The new case sends quads with a first group of 8 or 7 fetches and a second
+of 2 or 3 in the other bank half, which cannot share the cycle. With the
+mutant the window counts 8 fetches where it holds 10, retires with two
+never issued, and the beat never completes.
+
+The output queue mutant cannot be caught. ``entry_written`` has one reader,
+the next state of ``entry_complete`` for an entry that is neither allocated
+nor leaving, where it is ANDed with ``entry_used``. The leave clears
+``entry_used`` at the same edge, and only an allocation sets it again,
+which has priority over the leave and reloads ``entry_written`` with zero.
+The register never leaves the module, so the mutant is equivalent at the
+ports. In simulation the mutated RTL gave the unmutated output in all
+eleven runs.
+
+With the new cases the ``directed`` run takes 23,624 cycles (22,936
+before), and the eleven runs take about 8.5 s together.

@@ -145,3 +145,19 @@ OpenSTA session, the worst path into the scheduler's select-loop registers
 +136.1 ps, from ``u_sched.slot[3].word[0]`` to
 ``u_sched.select_fetch_q[16]`` through 15 gates. ECO 2 needs 100 ps.
 
+
+6. Third whole run
+==================
+
+With the stale row removed, the same layout and bench were run whole once
+more (``signoff run signoff/txu_front.toml -j 6 --record``, 41 minutes, with
+a bench build beside it). Every check passed, and its figures equal those
+of the second run::
+
+  SIGNOFF PASS txu_front: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+The top's levels check then passed on its own (``signoff run
+signoff/bayfield_txu.toml --only levels --out build/signoff/top_levels``)::
+
+  PASS  levels       1 of 1 items passed, 32 s

@@ -12,36 +12,44 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-every testbench run. Both levels are routed to GDS with positive setup and
-hold slack at every corner in sign-off timing. The partition has had one
-whole sign-off run, in which every check but gate-level simulation passed;
-the top has not had a whole run yet. The routed layouts are of the RTL before
-the STATUS.BUSY fix of commit eb8ec02, which adds two gates to the partition.
-RTL freeze is not declared. The figures
-below come from the commits named in each row, and the runs are recorded in
-[runs/](runs/README.rst). Open items stand in
-[signoff/pending](signoff/pending), each with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit d1de01f
+(specification, section 15), and both levels are laid out from it to GDS.
+Each level has had a whole sign-off run in both modes on that layout:
+
+- `txu_front`: `SIGNOFF PASS`, 26 checks passed (its third whole run).
+- `bayfield_txu`: 27 checks passed, and the static drop failed (2.98% on
+  VDD, 3.19% on VSS, against 2.5%). Its levels check failed in that run
+  because the partition's run then on record had failed on a stale pending
+  row; after the partition's pass it passed in a partial run.
+
+The project's own checks passed on the routed netlists: scan flush on all
+16 chains, the four-state reset simulation and flat timing across the
+hierarchy. The figures below name the commit and the run that made them;
+the runs are recorded in [runs/](runs/README.rst), and every open item
+stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 | testbench `workload`, 1f72592 |
-| Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, 1f72592 |
-| Core clock 1.0 GHz, setup at SS, partition | WNS at least 0 | +28.6 ps | sign-off, `txu_front_route.rst`, 494588d |
-| Core clock 1.0 GHz, setup at SS, top | WNS at least 0 | +61.7 ps | sign-off timing, `bayfield_txu_route.rst`, bedbc60 |
-| Hold at FF, partition and top | at least 0 | +6.3 ps, +5.9 ps | same runs |
-| Select loop margin for ECO 2 | 100 ps | +119.3 ps | partition sign-off, 494588d |
-| Static IR drop, partition | 0.5% | 0.07% at 13.3 mW of workload power | partition sign-off `ir`, 494588d |
-| Static IR drop, top | 2.5% | 2.18% VDD, 2.32% VSS (flow estimate) | `bayfield_txu_route.rst`, bedbc60 |
-| DRC and LVS, partition | clean | pass | partition sign-off, 494588d |
+| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 | testbench `workload`, sign-off runs of d1de01f |
+| Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
+| Core clock 1.0 GHz, setup at SS, partition | WNS at least 0 | +32.9 ps | partition sign-off, d1de01f |
+| Core clock 1.0 GHz, setup at SS, top | WNS at least 0 | +54.5 ps | top sign-off, d1de01f |
+| Hold at FF, partition and top | at least 0 | +5.6 ps, +7.4 ps | same runs |
+| Flat timing, both netlists, every mode and corner | at least 0 | setup +32.2 ps (SS), hold +5.6 ps (FF) | `make flat-timing`, d1de01f |
+| Select loop margin for ECO 2 | 100 ps | +136.1 ps | partition sign-off parasitics, d1de01f |
+| Static IR drop, partition | 0.5% | 0.07% at 13.5 mW | partition sign-off `ir`, d1de01f |
+| Static IR drop, top | 2.5% | 2.98% VDD, 3.19% VSS (fails) | top sign-off `ir`, d1de01f |
+| DRC and LVS, both levels | clean | pass | sign-off runs, d1de01f |
+| Gate-level simulation, both levels | every run | 22 of 22 on each level | sign-off runs, d1de01f |
 | SLVT share | at most 32% | 5.8% partition, 17.4% top (placed) | `scripts/vt_share.py`, 235abba |
 | Starting utilization | 44% | 43.9% | `flow/outline.py`, bc5e38e |
-| Coverage, lines and branches | 90% | passes on both levels | sign-off `coverage`, eb8ec02 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 partition, 27 of 30 and 20 of 20 top | sign-off `mutants`, eb8ec02 |
-| Gate-level simulation, partition | every run | fails (see pending) | partition sign-off, 494588d |
-| Cells, planned 66,000 | 1.5 times planned per level | 47,967 partition, 69,062 top | synthesis, bc5e38e |
+| Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
+| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 partition, 27 of 30 and 20 of 20 top | sign-off `mutants`, d1de01f |
+| Cells, planned 66,000 | 1.5 times planned per level | 48,098 partition, 69,062 top | synthesis, d1de01f |
+| Power on the workload, TT | - | 168.8 mW, 150.1 mW of it in the SRAMs | top sign-off `power`, d1de01f |
 
 ## Building
 
@@ -56,7 +64,8 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the checks run at every landing (the test command) |
 | `make place-front`, `make final-front`, `make abstract-front` | the partition through placement, to GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement and to GDS |
-| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make flat-timing` | the project's own checks |
+| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing` | the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the own checks (outside CI, about 3 hours) |
 | `make images` | layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
 
