@@ -85,6 +85,25 @@ for 400 cycles after reset, on the RTL and on both final netlists::
 
   reset_x: every control output known for 400 cycles after reset
 
+The placement checks were made again on the placed databases of these
+layouts (``scripts/check_floorplan.py``, ``scripts/vt_share.py``), and the
+SLVT share also on the final DEFs. The following table gives the results.
+
+=====================================  ==============  ==============
+Check                                  ``txu_front``   top
+=====================================  ==============  ==============
+utilization at placement               72.6%           49.2%, want 40 to 50%
+SLVT share at placement                6.5%            8.0%
+SLVT share after routing               4.3%            1.7%
+floorplan check                        11 of 11        13 of 14
+=====================================  ==============  ==============
+
+The top's floorplan check fails its scan balance, since the clk chains run
+1,350 to 1,356 cells in the partition and 2,766 to 2,767 at the top, a
+spread of 51.2% against the check's 10%. The plan gives the partition eight
+chains for its 10,842 flops and the top seven for its 19,368, so the top's
+chains set the shift time. The miss is listed in ``signoff/pending``.
+
 4. Flat timing
 ==============
 

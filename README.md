@@ -24,7 +24,8 @@ Each level has had a whole sign-off run in both modes on that layout:
 
 The project's own checks passed on the routed netlists: scan flush on all
 16 chains, the four-state reset simulation and flat timing across the
-hierarchy. The figures below name the commit and the run that made them;
+hierarchy. The top's floorplan check fails its scan balance, because the
+top's chains are twice as long as the partition's. The figures below name the commit and the run that made them;
 the runs are recorded in [runs/](runs/README.rst), and every open item
 stands in [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -43,8 +44,9 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Static IR drop, top | 2.5% | 2.98% VDD, 3.19% VSS (fails) | top sign-off `ir`, d1de01f |
 | DRC and LVS, both levels | clean | pass | sign-off runs, d1de01f |
 | Gate-level simulation, both levels | every run | 22 of 22 on each level | sign-off runs, d1de01f |
-| SLVT share | at most 32% | 5.8% partition, 17.4% top (placed) | `scripts/vt_share.py`, 235abba |
-| Starting utilization | 44% | 43.9% | `flow/outline.py`, bc5e38e |
+| SLVT share | at most 32% | 4.3% partition, 1.7% top (routed) | `scripts/vt_share.py`, d1de01f |
+| Starting utilization | 44% | 43.9% (49.2% once placed) | `flow/outline.py` and `scripts/check_floorplan.py`, d1de01f |
+| Scan chains balanced within a clock | 10% | 51.2% between the levels' chains (fails) | `scripts/check_floorplan.py`, d1de01f |
 | Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
 | Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 partition, 27 of 30 and 20 of 20 top | sign-off `mutants`, d1de01f |
