@@ -80,7 +80,7 @@ cells; chain 15 of 154 cells)::
      15      154      154      true  pass
   16 passed, 0 failed
 
-The four-state reset simulation in Poppy found every control output known
+The four-state reset simulation found every control output known
 for 400 cycles after reset, on the RTL and on both final netlists::
 
   reset_x: every control output known for 400 cycles after reset
