@@ -49,7 +49,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Scan chains balanced within a clock | 10% | 51.2% between the levels' chains (fails) | `scripts/check_floorplan.py`, d1de01f |
 | Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
 | Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 partition, 27 of 30 and 20 of 20 top | sign-off `mutants`, d1de01f |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 partition, 28 of 30 and 20 of 20 top | sign-off `mutants` in CI on a clean clone, 5a782fe |
 | Cells, planned 66,000 | 1.5 times planned per level | 48,098 partition, 69,062 top | synthesis, d1de01f |
 | Power on the workload, TT | - | 168.8 mW, 150.1 mW of it in the SRAMs | top sign-off `power`, d1de01f |
 
