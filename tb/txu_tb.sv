@@ -308,6 +308,7 @@ module txu_tb;
   int           beats_seen     = 0;
   longint       last_accept    = 0;
   longint       last_beat      = 0;
+  longint       prior_beat     = 0;
   int           measure_from   = -1;
   longint       measure_start  = 0;
   longint       measure_end    = 0;
@@ -442,7 +443,8 @@ module txu_tb;
 
       if (filter_valid && filter_ready) begin
         beats_seen++;
-        last_beat = cycle;
+        prior_beat = last_beat;
+        last_beat  = cycle;
         if (expected.size() == 0) begin
           fail("beat with no quad outstanding");
         end else begin
@@ -644,6 +646,16 @@ module txu_tb;
     x = '{4 * c + 1, 4 * c, 4 * c + 3, 4 * c + 3};
     y = '{4 * d, 4 * d + 2, 4 * d + 1, 4 * d};
     return block_quad(n, 0, x, y, 4'hF);
+  endfunction
+
+  // Pixels 0 to 3 cover words 4 to 7 of tiles (c, d), (c + 2, d), (c + 1, d)
+  // and (c + 4, d), giving groups of 4 fetches on the same banks except for
+  // the third, which is in the other bank half
+  function automatic logic [287:0] groups_4444(int n, int c, int d, logic [3:0] mask);
+    int x[4], y[4];
+    x = '{4 * c + 1, 4 * c + 9, 4 * c + 5, 4 * c + 17};
+    y = '{4 * d + 2, 4 * d + 2, 4 * d + 2, 4 * d + 2};
+    return block_quad(n, 0, x, y, mask);
   endfunction
 
   // Level pinned by the bounds, in quarters of a level
@@ -885,6 +897,54 @@ module txu_tb;
                        latency, FILL_TO_BEAT));
     end
     set_traffic(100, 100, 100, 2, 30);
+  endtask
+
+  // Lone hits, timed from acceptance to beat. A single group issues in one
+  // cycle. Groups of 4, 4 and 4 need two: the second group shares all
+  // four banks with the first and waits, then issues beside the third group,
+  // which is in the other bank half and fits exactly in the 4 lanes left.
+  task automatic directed_issue_cycles();
+    longint single, triple;
+    $display("case: issue cycles of lone windows");
+    send(tile_quad(1, 60, 60));
+    send(groups_4444(1, 60, 60, 4'hF));
+    send(groups_4444(1, 59, 60, 4'hF));
+    drain("warm lines");
+    for (int i = 0; i < 4; i++) begin
+      send(tile_quad(1, 60, 60));
+      drain("lone single group");
+      single = last_beat - last_accept;
+      send(groups_4444(1, 60, 60, 4'b0111));
+      drain("lone groups of 4, 4 and 4");
+      triple = last_beat - last_accept;
+      if (triple != single + 1)
+        fail($sformatf("groups of 4, 4 and 4: beat %0d cycles after acceptance, one group: %0d",
+                       triple, single));
+    end
+
+    // The first quad takes window slot 0 and frees it after the second is in
+    // slot 1, so the third can land in slot 0 behind an older window. The
+    // second quad has three groups on the same banks and issues one a cycle.
+    // The third quad's first group can issue beside the last of them, as B,
+    // and its second group in the next cycle. Its beat is then due one cycle
+    // after the second quad's, or as for a lone window if that is later. The
+    // gap before the third quad moves its arrival across that cycle.
+    for (int gap = 0; gap < 4; gap++) begin
+      int     accepted;
+      longint due;
+      send(tile_quad(1, 60, 60));
+      send(groups_4444(1, 60, 60, 4'b1011));
+      accepted = quads_accepted + 2;
+      while (quads_accepted < accepted) @(posedge clk);
+      wait_cycles(gap);
+      send(groups_4444(1, 59, 60, 4'b0011));
+      drain("window behind an older one");
+      due = last_accept + single + 1;
+      if (prior_beat + 1 > due) due = prior_beat + 1;
+      if (last_beat != due)
+        fail($sformatf("window behind an older one, gap %0d: beat at cycle %0d, expected %0d",
+                       gap, last_beat, due));
+    end
   endtask
 
   task automatic directed_empty_masks();
@@ -1365,6 +1425,7 @@ module txu_tb;
     directed_reset_registers();
     directed_replacement();
     directed_fill_timing();
+    directed_issue_cycles();
     set_traffic(50, 50, 50, 2, 40);
     for (int i = 0; i < 40; i++) send(groups_33(1, pick(0, 127), pick(0, 127), pick(0, 127), pick(0, 127)));
     drain("end");
