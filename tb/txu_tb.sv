@@ -947,6 +947,113 @@ module txu_tb;
     end
   endtask
 
+  // Issue cycles of a lone window of level 0 taps away from the borders,
+  // following the select loop with no window B
+  function automatic int lone_issue_cycles(int x[4], int y[4], logic [3:0] mask);
+    logic [38:0] group_line[16];
+    int          group_first[16], group_size[16], group_bank[16][8], order[16];
+    logic [7:0]  pending[16];
+    int          groups, cycles;
+
+    groups = 0;
+    for (int s = 0; s < 16; s++) begin
+      int          tx, ty, word, g;
+      logic [38:0] line;
+      bit          seen;
+      if (!mask[s / 4]) continue;
+      tx   = x[s / 4] + (s & 1);
+      ty   = y[s / 4] + ((s >> 1) & 1);
+      line = tile_line(tx >> 2, ty >> 2);
+      word = 2 * (ty & 3) + ((tx >> 1) & 1);
+      g    = groups;
+      for (int h = 0; h < groups; h++)
+        if (group_line[h] == line) g = h;
+      if (g == groups) begin
+        group_line[g]  = line;
+        group_first[g] = s;
+        group_size[g]  = 0;
+        groups++;
+      end
+      seen = 1'b0;
+      for (int f = 0; f < group_size[g]; f++)
+        if (group_bank[g][f] == 8 * int'(line[0]) + word) seen = 1'b1;
+      if (!seen) begin
+        group_bank[g][group_size[g]] = 8 * int'(line[0]) + word;
+        group_size[g]++;
+      end
+    end
+
+    // Largest first, then lowest first slot
+    for (int g = 0; g < groups; g++) order[g] = g;
+    for (int g = 0; g < groups; g++)
+      for (int h = g + 1; h < groups; h++)
+        if (group_size[order[h]] > group_size[order[g]] ||
+            (group_size[order[h]] == group_size[order[g]] &&
+             group_first[order[h]] < group_first[order[g]])) begin
+          int swap;
+          swap     = order[g];
+          order[g] = order[h];
+          order[h] = swap;
+        end
+    for (int g = 0; g < groups; g++) pending[g] = 8'((1 << group_size[order[g]]) - 1);
+
+    cycles = 0;
+    for (int g = 0; g < groups; g++) begin
+      while (pending[g] != 0) begin
+        logic [15:0] used;
+        int          issued;
+        cycles++;
+        used   = '0;
+        issued = 0;
+        for (int f = 0; f < 8; f++)
+          if (pending[g][f]) begin
+            used[group_bank[order[g]][f]] = 1'b1;
+            issued++;
+          end
+        pending[g] = 8'd0;
+        if (g + 1 < groups)
+          for (int f = 0; f < group_size[order[g + 1]]; f++)
+            if (pending[g + 1][f] && !used[group_bank[order[g + 1]][f]] && issued < 8) begin
+              pending[g + 1][f] = 1'b0;
+              issued++;
+            end
+      end
+    end
+    return cycles;
+  endfunction
+
+  // Lone random windows over up to nine tiles, each timed on its second pass
+  // if every line hits
+  task automatic directed_lone_windows(int count);
+    int         x[4], y[4], cycles, tile_x, tile_y, requests;
+    logic [3:0] mask;
+    longint     single;
+    $display("case: issue cycles of random lone windows");
+    send(tile_quad(1, 60, 60));
+    drain("warm single group");
+    send(tile_quad(1, 60, 60));
+    drain("lone single group");
+    single = last_beat - last_accept;
+    for (int i = 0; i < count; i++) begin
+      tile_x = pick(64, 120);
+      tile_y = pick(64, 120);
+      mask   = 4'(pick(1, 15));
+      for (int p = 0; p < 4; p++) begin
+        x[p] = 4 * tile_x + pick(2, 8);
+        y[p] = 4 * tile_y + pick(2, 8);
+      end
+      cycles = lone_issue_cycles(x, y, mask);
+      send(block_quad(1, 0, x, y, mask));
+      drain("random window, cold");
+      requests = l1.requests;
+      send(block_quad(1, 0, x, y, mask));
+      drain("random window");
+      if (l1.requests == requests && last_beat - last_accept != single + cycles - 1)
+        fail($sformatf("lone window %0d of %0d issue cycles: beat %0d cycles after acceptance, expected %0d",
+                       i, cycles, last_beat - last_accept, single + cycles - 1));
+    end
+  endtask
+
   task automatic directed_empty_masks();
     $display("case: quads without pixels");
     send(same_quad(1, 9, 9, 4'h0));
@@ -1426,6 +1533,7 @@ module txu_tb;
     directed_replacement();
     directed_fill_timing();
     directed_issue_cycles();
+    directed_lone_windows(400);
     set_traffic(50, 50, 50, 2, 40);
     for (int i = 0; i < 40; i++) send(groups_33(1, pick(0, 127), pick(0, 127), pick(0, 127), pick(0, 127)));
     drain("end");
