@@ -55,59 +55,70 @@ The sign-off command draws 30 mutants over all modules and 20 in control
 logic for each level, and each mutant changes one cell of the RTL as
 synthesis reads it, so a line inside a loop stands for many cells. The
 top's first whole sign-off run left three of its 30 mutants alive, and the
-partition's whole runs three of 50. The following table gives each survivor
-and its state, with the bench of commit ac55188 as run in CI on a clean
-clone (commit 5a782fe). A mutant applied by hand was edited into a copy of
-the RTL and the bench built against it.
+partition's whole runs three of 50. New cases of the ``directed`` run
+(commits e3d05b6, ac55188, 21626ff and fbe268d) answer them. A mutant
+applied by hand was edited into a copy of the RTL, and the bench built
+against it. The following table gives each survivor and its state.
 
 ==========================================  =========  ================================================
 Mutant                                      Level      State
 ==========================================  =========  ================================================
-``txu_fill.sv`` 58, wait term at 0          top        caught in CI by the fill latency case
-``txu_sched.sv`` 312, bit 1 of one term     top        survives in CI; caught by hand only when
-of a next group's size                                 applied to every window and slot
+``txu_fill.sv`` 58, wait term at 0          top        caught (fill latency of lone misses), also in CI
+``txu_sched.sv`` 312, bit 1 of the slot 6   top        not observable at the ports
+term of a next group's size
 ``txu_outq.sv`` 124, bit 0 of               top        not observable at the ports
 ``entry_written`` set on a leave
-``txu_merge.sv`` 117, one term of           txu_front  survives
-``line_seen`` at 0
-``txu_sched.sv`` 56, bit 3 of a word        txu_front  survives
-overlap at 1 in ``count8``
-``txu_sched.sv`` 404, ``window_b[0]`` at 0  txu_front  survives (control)
+``txu_sched.sv`` 404, ``window_b[0]`` at 0  txu_front  caught by hand (window B in slot 0)
+``txu_sched.sv`` 56, bit 3 of the word      txu_front  caught by hand (groups of 4, 4 and 4)
+overlap at 1 in ``self_rest``
+``txu_merge.sv`` 117, one term of           txu_front  caught by hand for the term of slots 6 and 1
+``line_seen`` at 0                                     (random lone windows); the drawn term is not known
 ==========================================  =========  ================================================
-
-With these cases the top catches 28 of its 30 mutants and 20 of 20 in
-control logic, and the partition 28 of 30 and 19 of 20, above the bars of
-26 and 14.
 
 The fill mutant leaves the wait state after one cycle and enters it again
 from idle, so the tag read still waits for the hold. It only adds a cycle
-to a fill that arrives while issue is not held, so the new case sends eight
-lone misses into an idle unit and requires each beat exactly 13 cycles
-after the edge that samples ``fill_valid``. With the mutant every lone miss
-fails (``lone miss 0: beat 14 cycles after its fill, expected 13``).
+to a fill that arrives while issue is not held. The case sends eight lone
+misses into an idle unit and requires each beat exactly 13 cycles after the
+edge that samples ``fill_valid``. With the mutant every lone miss fails::
 
-The scheduler's next-group mutant drops bit 1 of the size of a window's
-next line group. A new case sends quads with a first group of 8 or 7
-fetches and a second of 2 or 3 in the other bank half, which cannot share
-the cycle. With the mutant applied to every window and slot, the window
-counts 8 fetches where it holds 10, retires with two never issued, and the
-bench reports a hang. Sign-off's mutant changes one term of the OR chain,
-which the netlist shows to be slot 6 of one window, and the case does not
-place the second group's leader there.
+  lone miss 0: beat 14 cycles after its fill, expected 13
 
-The output queue mutant cannot be caught. ``entry_written`` has one reader,
-the next state of ``entry_complete`` for an entry that is neither allocated
-nor leaving, where it is ANDed with ``entry_used``. The leave clears
-``entry_used`` at the same edge, and only an allocation sets it again,
-which has priority over the leave and reloads ``entry_written`` with zero.
-The register never leaves the module, so the mutant is equivalent at the
-ports. In simulation the mutated RTL gave the unmutated output in all
-eleven runs.
+The scheduler's next-group mutant cannot change the size. ``next1_size`` is
+the OR of ``size_q`` over every fetch leader of the next group, and every
+fetched slot of a line holds that group's size. A group whose size has bit
+1 set (2, 3, 6 or 7 fetches) has at least two leaders in different slots,
+so the term of another slot restores the bit, and a lone fetch at slot 6
+has size 1. A copy of the RTL that computed the mutated sum beside the real
+one and printed any difference printed nothing in the eleven runs. That
+probe was not itself seen to fire on a forced difference. Applied to every
+slot, the mutant is caught by a case of 8 and 2 or 7 and 3 fetches (the
+bench reports a hang).
 
-Read from the RTL, the partition's three survivors change how taps are
-grouped into lines and how windows pair for issue. They are expected to
-cost cycles without corrupting data, which no check of the bench measures
-exactly for these cases. They are listed weaknesses of the bench.
+The output queue mutant cannot be caught either. ``entry_written`` has one
+reader, the next state of ``entry_complete`` for an entry that is neither
+allocated nor leaving, where it is ANDed with ``entry_used``. The leave
+clears ``entry_used`` at the same edge, and only an allocation sets it
+again, which has priority over the leave and reloads ``entry_written`` with
+zero. The register never leaves the module. In simulation the mutated RTL
+gave the unmutated output in all eleven runs.
 
-With the new cases the ``directed`` run takes 23,624 cycles (22,936
-before), and the eleven runs take about 8.5 s together.
+The partition's three survivors cost cycles without corrupting data, so the
+new cases time lone windows from acceptance to beat against counts derived
+from the select loop's rules in the specification (scheduler section): a
+window of groups 4, 4 and 4, a two-group window admitted to slot 0 behind a
+three-group window, which must issue beside its last group as window B, and
+400 random lone windows over up to nine tiles, timed on their second pass
+when every line hits. The failing lines with the mutants were::
+
+  window behind an older one, gap 0: beat at cycle 23103, expected 23102
+  groups of 4, 4 and 4: beat 22 cycles after acceptance, one group: 20
+  lone window 224 of 2 issue cycles: beat 22 cycles after acceptance, expected 21
+
+Which term of ``line_seen`` sign-off draws is not known. A model of the
+merger estimates that the random windows reach about 103 of its 120 terms,
+and some terms cannot make an extra line group at all (a pixel's four taps
+form a 2 x 2 block, so the term of slots 3 and 0 is covered by slots 1 and
+2). Two other terms were built by hand but not run against the final bench.
+
+With the new cases the ``directed`` run takes about 3.0 s, and the eleven
+runs take about 10.7 s together.
