@@ -117,8 +117,8 @@ when every line hits. The failing lines with the mutants were::
 Which term of ``line_seen`` sign-off draws is not known. A model of the
 merger estimates that the random windows reach about 103 of its 120 terms,
 and some terms cannot make an extra line group at all (a pixel's four taps
-form a 2 x 2 block, so the term of slots 3 and 0 is covered by slots 1 and
-2). Two other terms were built by hand but not run against the final bench.
+form a 2 x 2 block, so when slots 0 and 3 share a line, slots 1 and 2 do
+too, and the term of slots 3 and 0 is never the only one set). Two other terms were built by hand but not run against the final bench.
 
 With the new cases the ``directed`` run takes about 3.0 s, and the eleven
 runs take about 10.7 s together.
