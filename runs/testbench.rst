@@ -68,11 +68,11 @@ Mutant                                      Level      State
 term of a next group's size
 ``txu_outq.sv`` 124, bit 0 of               top        not observable at the ports
 ``entry_written`` set on a leave
-``txu_sched.sv`` 404, ``window_b[0]`` at 0  txu_front  caught by hand (window B in slot 0)
-``txu_sched.sv`` 56, bit 3 of the word      txu_front  caught by hand (groups of 4, 4 and 4)
-overlap at 1 in ``self_rest``
+``txu_sched.sv`` 404, ``window_b[0]`` at 0  txu_front  caught (window B in slot 0), also in CI
+``txu_sched.sv`` 56, bit 3 of the word      txu_front  caught by hand for every window (groups of
+overlap at 1 in ``self_rest``                          4, 4 and 4); the drawn cell survives in CI
 ``txu_merge.sv`` 117, one term of           txu_front  caught by hand for the term of slots 6 and 1
-``line_seen`` at 0                                     (random lone windows); the drawn term is not known
+``line_seen`` at 0                                     (random lone windows), and caught in CI
 ==========================================  =========  ================================================
 
 The fill mutant leaves the wait state after one cycle and enters it again
@@ -121,4 +121,8 @@ form a 2 x 2 block, so when slots 0 and 3 share a line, slots 1 and 2 do
 too, and the term of slots 3 and 0 is never the only one set). Two other terms were built by hand but not run against the final bench.
 
 With the new cases the ``directed`` run takes about 3.0 s, and the eleven
-runs take about 10.7 s together.
+runs take about 10.7 s together. In CI on a clean clone of commit a4e9b4b
+the partition caught 29 of its 30 mutants and 20 of 20 in control logic,
+and the top 28 of 30 and 20 of 20. The survivors were the scheduler's
+``self_rest`` cell above, for which the window of the drawn cell is not
+known, and the top's two mutants that cannot be observed.

@@ -22,12 +22,19 @@ Each level has had a whole sign-off run in both modes on that layout:
   because the partition's run then on record had failed on a stale pending
   row; after the partition's pass it passed in a partial run.
 
+The whole runs used the bench of commit bbaaf1b. The bench has since gained
+directed timing cases for surviving mutants (runs/testbench.rst), which
+pass on the RTL of both levels in CI; they have not yet run on the
+netlists.
+
 The project's own checks passed on the routed netlists: scan flush on all
 16 chains, the four-state reset simulation and flat timing across the
 hierarchy. The top's floorplan check fails its scan balance, because the
-top's chains are twice as long as the partition's. The figures below name the commit and the run that made them;
-the runs are recorded in [runs/](runs/README.rst), and every open item
-stands in [signoff/pending](signoff/pending) with its figure and cause.
+top's chains are twice as long as the partition's.
+
+The figures below name the commit and the run that made them; the runs are
+recorded in [runs/](runs/README.rst), and every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
@@ -49,7 +56,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Scan chains balanced within a clock | 10% | 51.2% between the levels' chains (fails) | `scripts/check_floorplan.py`, d1de01f |
 | Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
 | Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 partition, 28 of 30 and 20 of 20 top | sign-off `mutants` in CI on a clean clone, 5a782fe |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 partition, 28 of 30 and 20 of 20 top | sign-off `mutants` in CI on a clean clone, a4e9b4b |
 | Cells, planned 66,000 | 1.5 times planned per level | 48,098 partition, 69,062 top | synthesis, d1de01f |
 | Power on the workload, TT | - | 168.8 mW, 150.1 mW of it in the SRAMs | top sign-off `power`, d1de01f |
 
