@@ -126,3 +126,8 @@ the partition caught 29 of its 30 mutants and 20 of 20 in control logic,
 and the top 28 of 30 and 20 of 20. The survivors were the scheduler's
 ``self_rest`` cell above, for which the window of the drawn cell is not
 known, and the top's two mutants that cannot be observed.
+
+With the later bench of commit 1780240, the gate-level runs were made
+again on both levels' synthesized and final netlists (``signoff run
+signoff/txu_front.toml --only gatesim`` and the same for the top), and all
+22 passed on each level.

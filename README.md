@@ -23,9 +23,10 @@ Each level has had a whole sign-off run in both modes on that layout:
   row; after the partition's pass it passed in a partial run.
 
 The whole runs used the bench of commit bbaaf1b. The bench has since gained
-directed timing cases for surviving mutants (runs/testbench.rst), which
-pass on the RTL of both levels in CI; they have not yet run on the
-netlists.
+directed timing cases for surviving mutants (runs/testbench.rst). With them
+the bench passes on the RTL of both levels in CI, and gate-level simulation
+passes 22 of 22 on each level's synthesized and final netlists (`signoff
+run ... --only gatesim`, commit 1780240).
 
 The project's own checks passed on the routed netlists: scan flush on all
 16 chains, the four-state reset simulation and flat timing across the
@@ -50,7 +51,7 @@ recorded in [runs/](runs/README.rst), and every open item stands in
 | Static IR drop, partition | 0.5% | 0.07% at 13.5 mW | partition sign-off `ir`, d1de01f |
 | Static IR drop, top | 2.5% | 2.98% VDD, 3.19% VSS (fails) | top sign-off `ir`, d1de01f |
 | DRC and LVS, both levels | clean | pass | sign-off runs, d1de01f |
-| Gate-level simulation, both levels | every run | 22 of 22 on each level | sign-off runs, d1de01f |
+| Gate-level simulation, both levels | every run | 22 of 22 on each level | sign-off runs, d1de01f; again with the later bench, 1780240 |
 | SLVT share | at most 32% | 4.3% partition, 1.7% top (routed) | `scripts/vt_share.py`, d1de01f |
 | Starting utilization | 44% | 43.9% (49.2% once placed) | `flow/outline.py` and `scripts/check_floorplan.py`, d1de01f |
 | Scan chains balanced within a clock | 10% | 51.2% between the levels' chains (fails) | `scripts/check_floorplan.py`, d1de01f |
