@@ -123,8 +123,10 @@ OKAY response.
 Address        Name             Type  Fields
 =============  ===============  ====  =====================================================
 0x000          CTRL             RW    [3:0] COLLAPSE, distance in sixteenths of a level
+                                      [4] INVALIDATE, write 1 to invalidate the cache, reads 0
 0x004          STATUS           RO    [0] BUSY, a quad or beat is in the unit
                                       [1] COMMIT, a descriptor commit is waiting
+                                      [2] INVALIDATING, a cache invalidation is waiting
 0x100 + 16n    DESC_BASE_LO n   RW    [31:0] line address bits 31:0 of level 0
 0x104 + 16n    DESC_BASE_HI n   RW    [6:0] line address bits 38:32
 0x108 + 16n    DESC_SIZE n      RW    [3:0] wl, [7:4] hl, [11:8] last level
@@ -148,7 +150,38 @@ Software writes BASE_LO, BASE_HI and then SIZE of one descriptor, and
 quads already accepted use the descriptor that was in force when they were
 accepted.
 
-3.2 Write and read order
+3.2 Cache invalidation
+----------------------
+
+The cache does not follow writes to texture memory. After software has
+changed texels that may be cached, it writes CTRL with bit 4 set and
+then reads STATUS until INVALIDATING is 0. Quads accepted after that read
+miss on every line and fetch the new texels.
+
+A write of 1 to CTRL.INVALIDATE (strobe 0 high) sets STATUS.INVALIDATING
+and stops new quads at ``quad_ready``. Quads already accepted finish. Their
+misses are requested and filled, and their beats are taken at the filter
+port as usual, so the drain waits as long as ``filter_ready`` is low. Once
+no quad or beat remains in the unit (STATUS.BUSY would read 0), and no
+lookup, miss, fill or replay is in progress, the valid bit of every way of
+every set is cleared in one cycle. STATUS.INVALIDATING then returns to 0,
+and ``quad_ready`` may rise in the following cycle. A quad offered during
+the drain is held at ``quad_ready`` and is served after the clear. The
+pseudo-LRU bits are not changed.
+
+The write response follows the usual settle of a register write and does
+not wait for the drain. STATUS.INVALIDATING reads 1 in every read whose
+address is accepted after that response, until the clear. A further write
+of 1 while an invalidation is waiting joins it, because the one clear
+covers every line filled before it. A write of 0 to bit 4 neither starts
+nor stops an invalidation. COLLAPSE is written by the same write as usual.
+
+A core reset ends a waiting invalidation, and the cache is empty after it.
+An AXI reset does not affect a waiting invalidation. A CTRL write that an
+AXI reset cuts either takes effect completely or not at all, as every
+register write does.
+
+3.3 Write and read order
 ------------------------
 
 A write and a read of one register are served in the order in which their
@@ -218,9 +251,25 @@ Port                    Dir   Width  Function
 ``reg_wstrb``           in    4      byte strobes
 ``reg_rdata``           out   32     read data of ``reg_addr``, two cycles later
 ``reg_busy``            out   1      a descriptor commit is waiting
+``inval_request``       out   1      invalidation drained in the partition, four-phase
+``inval_done``          in    1      valid bits cleared, four-phase
 ======================  ====  =====  ===================================================
 
 ``issue_hold`` is registered at the partition's edge, so an issue can
 still load at the edge after the top raises it. The scheduler counts
 ``entry_free`` pulses, one entry each. ``reg_rdata`` gives the register
 named by ``reg_addr`` two cycles after the address.
+
+The invalidation uses a four-phase handshake on ``inval_request`` and
+``inval_done``, each from a flip-flop on one side to a flip-flop on the
+other. The partition raises ``inval_request`` when an invalidation is
+waiting, the partition is empty and every output entry has been freed,
+and ``inval_done`` is low. The top registers it, and at the first edge at
+which the registered request is high, ``inval_done`` is low and no lookup,
+miss, fill or replay is in progress, it clears the valid bits and raises
+``inval_done``. The partition registers ``inval_done``, and at the edge
+after it has seen it high it clears STATUS.INVALIDATING, lowers
+``inval_request`` and releases ``quad_ready``. The top lowers
+``inval_done`` once the registered request is low. A clear therefore
+comes at least two cycles after the request leaves the partition, and
+INVALIDATING falls two cycles after the clear.

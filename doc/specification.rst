@@ -443,6 +443,13 @@ Every partition port is registered inside the partition. Outputs leave
 from a flip-flop, and inputs reach a flip-flop through at most two gates.
 The partition's ports are listed in the interface specification.
 
+The invalidation's pair ``inval_request`` and ``inval_done`` is also
+registered on the top's side, so each is a one-cycle path from flip-flop
+to flip-flop across the boundary, timed against the same 550 ps budget as
+the other ports that face top logic. The drain waits for an empty unit, so
+it does not change the fill and replay order of section 7, and the
+pipeline model of that order is not extended.
+
 9. Clocks, resets and modes
 ===========================
 
@@ -533,6 +540,10 @@ txu_regfile        1,582   347         txu_fill           2,181   401
 glue, clock gates  596     49          other              7,346   839
 total              47,967  7,110       total              69,062  11,666
 =================  ======  ==========  =================  ======  ==========
+
+The sign-off size bar of each level is 66,000 cells, twice the 33,000
+cells first planned for each level. The counts above stand as the planned
+sizes.
 
 A merge window of 8 taps would not reduce the scheduler, which holds four
 windows of fetch records either way, and misses the rate (section 11.3).
@@ -650,3 +661,15 @@ were the STATUS.BUSY count of the merger's compare stage (commit eb8ec02)
 and the arming of the assertions at the first core reset (commit d1de01f),
 which synthesis removes. A later RTL change needs a reason from a report, a
 review finding or a failing test, and is named here with that reason.
+
+The following table lists the changes after the freeze.
+
+==========================  ==========================================================
+Change                      Reason
+==========================  ==========================================================
+cache invalidation          second design review, case S5: cached texels could not be
+                            invalidated without a core reset. CTRL.INVALIDATE,
+                            STATUS.INVALIDATING and the partition pair
+                            ``inval_request`` and ``inval_done`` (interface
+                            specification, sections 3.2 and 5)
+==========================  ==========================================================

@@ -79,3 +79,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_quad"
 max = 2.0
+
+# Outline fixed at the RTL freeze: a 386.64 x 195.48 um die, from the
+# starting utilization of 44% against the core less the corner keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 75581.0

@@ -58,7 +58,7 @@ recorded in [runs/](runs/README.rst), and every open item stands in
 | Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
 | Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 partition, 28 of 30 and 20 of 20 top | sign-off `mutants` in CI on a clean clone, a4e9b4b |
-| Cells, planned 66,000 | 1.5 times planned per level | 48,098 partition, 69,062 top | synthesis, d1de01f |
+| Cells per level | at most 66,000, twice the 33,000 first planned for each level | 48,098 partition, 69,062 top | synthesis, d1de01f |
 | Power on the workload, TT | - | 168.8 mW, 150.1 mW of it in the SRAMs | top sign-off `power`, d1de01f |
 
 ## Building
