@@ -98,6 +98,8 @@ module bayfield_txu (
   logic [3:0]   reg_wstrb;
   logic [31:0]  reg_rdata;
   logic         reg_busy;
+  logic         inval_request;
+  logic         inval_done;
 
   txu_front u_front (
     .clk                (clk),
@@ -129,7 +131,9 @@ module bayfield_txu (
     .reg_wdata          (reg_wdata),
     .reg_wstrb          (reg_wstrb),
     .reg_rdata          (reg_rdata),
-    .reg_busy           (reg_busy)
+    .reg_busy           (reg_busy),
+    .inval_request      (inval_request),
+    .inval_done         (inval_done)
   );
 
   // ==========================================================================
@@ -205,6 +209,10 @@ module bayfield_txu (
   logic         replay_enable;
   logic         replay_more;
   logic         replay_near_full;
+  logic         cache_clear;
+  logic         tags_idle;
+  logic         miss_empty;
+  logic         fill_empty;
 
   txu_tags u_tags (
     .clk                (clk),
@@ -244,7 +252,9 @@ module bayfield_txu (
     .s2_lane_slots      (s2_lane_slots),
     .s2_lane_set        (s2_lane_set),
     .s2_set_valid       (s2_set_valid),
-    .s2_set_entry       (s2_set_entry)
+    .s2_set_entry       (s2_set_entry),
+    .invalidate         (cache_clear),
+    .idle               (tags_idle)
   );
 
   txu_miss u_miss (
@@ -276,7 +286,8 @@ module bayfield_txu (
     .replay_entry      (replay_entry),
     .replay_lane_valid (replay_lane_valid),
     .replay_lane_word  (replay_lane_word),
-    .replay_lane_slots (replay_lane_slots)
+    .replay_lane_slots (replay_lane_slots),
+    .empty             (miss_empty)
   );
 
   txu_fill u_fill (
@@ -297,7 +308,8 @@ module bayfield_txu (
     .tag_read         (tag_read),
     .replay_enable    (replay_enable),
     .replay_more      (replay_more),
-    .replay_near_full (replay_near_full)
+    .replay_near_full (replay_near_full),
+    .empty            (fill_empty)
   );
 
   // ==========================================================================
@@ -396,5 +408,50 @@ module bayfield_txu (
     .filter_last  (filter_last),
     .entry_free   (entry_free)
   );
+
+  // ==========================================================================
+  // Cache invalidation
+  // ==========================================================================
+
+  // The clear waits for the tag and bank pipeline, the miss table, the
+  // replay buffer and the fill buffer to empty, so it never meets a lookup,
+  // a reservation or a fill write.
+  logic inval_request_q;
+  logic cache_quiet;
+
+  assign cache_quiet = tags_idle && !(|s3_set_valid) && miss_empty && fill_empty;
+  assign cache_clear = inval_request_q && !inval_done && cache_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      inval_request_q <= 1'b0;
+      inval_done      <= 1'b0;
+    end else begin
+      inval_request_q <= inval_request;
+      if (cache_clear)
+        inval_done <= 1'b1;
+      else if (!inval_request_q)
+        inval_done <= 1'b0;
+    end
+  end
+
+  // The checks judge the state only once the core reset has acted: before
+  // that the registers hold whatever they powered up with. The flag feeds
+  // nothing but the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  // Four-phase order: the request rises only while inval_done is low and
+  // falls only once inval_done is high
+  always_ff @(posedge clk) begin
+    if (checks_armed && core_rst_n) begin
+      assert (!(inval_request && !inval_request_q && inval_done));
+      assert (!(!inval_request && inval_request_q && !inval_done));
+    end
+  end
 
 endmodule

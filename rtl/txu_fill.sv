@@ -24,7 +24,9 @@ module txu_fill (
   output logic          tag_read,
   output logic          replay_enable,
   input  logic          replay_more,
-  input  logic          replay_near_full
+  input  logic          replay_near_full,
+
+  output logic          empty
 );
 
   // ==========================================================================
@@ -147,6 +149,7 @@ module txu_fill (
       assert (!(fill_valid && head_valid && next_valid && !pop));
   end
 
+  assign empty          = idle & ~head_valid & ~next_valid;
   assign fill_index     = {head_id[8:3], head_id[1:0]};
   assign fill_bank_half = head_id[2];
 

@@ -37,7 +37,10 @@ module txu_front (
   input  logic [31:0]  reg_wdata,
   input  logic [3:0]   reg_wstrb,
   output logic [31:0]  reg_rdata,
-  output logic         reg_busy
+  output logic         reg_busy,
+
+  output logic         inval_request,
+  input  logic         inval_done
 );
 
   // ==========================================================================
@@ -66,14 +69,17 @@ module txu_front (
   logic [11:0] addr_q;
   logic [31:0] wdata_q;
   logic [3:0]  wstrb_q;
+  logic        inval_done_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_q <= 1'b0;
       addr_q <= 12'd0;
+      inval_done_q <= 1'b0;
     end else begin
       write_q <= reg_write;
       addr_q <= reg_addr;
+      inval_done_q <= inval_done;
     end
   end
 
@@ -106,6 +112,8 @@ module txu_front (
     .reg_wstrb     (wstrb_q),
     .reg_rdata     (reg_rdata),
     .reg_busy      (reg_busy),
+    .inval_request (inval_request),
+    .inval_done    (inval_done_q),
     .quad_hold     (quad_hold),
     .quads_drained (lod_idle),
     .unit_busy     (lod_busy || addrgen_busy || merge_busy || sched_busy),

@@ -35,7 +35,9 @@ module txu_miss (
   output logic [3:0]    replay_entry,
   output logic [7:0]    replay_lane_valid,
   output logic [23:0]   replay_lane_word,
-  output logic [127:0]  replay_lane_slots
+  output logic [127:0]  replay_lane_slots,
+
+  output logic          empty
 );
 
   localparam int LINES  = 8;
@@ -319,5 +321,7 @@ module txu_miss (
       replay_lane_slots = replay_lane_slots | ({128{pick[slot]}} & park_slots[slot]);
     end
   end
+
+  assign empty = ~|table_valid & ~|park_valid;
 
 endmodule

@@ -14,6 +14,9 @@ module txu_regfile (
   output logic [31:0]  reg_rdata,
   output logic         reg_busy,
 
+  output logic         inval_request,
+  input  logic         inval_done,
+
   output logic         quad_hold,
   input  logic         quads_drained,
   input  logic         unit_busy,
@@ -115,7 +118,6 @@ module txu_regfile (
     end
   end
 
-  assign quad_hold = pending;
   assign reg_busy = pending;
 
   for (genvar n = 0; n < 16; n++) begin : descriptor
@@ -141,6 +143,40 @@ module txu_regfile (
   end
 
   // ==========================================================================
+  // Cache invalidation
+  // ==========================================================================
+
+  logic invalidate_write;
+  logic invalidating;
+  logic drained;
+  logic drained_last;
+  logic acknowledge;
+
+  assign invalidate_write = reg_write && select_ctrl && reg_wstrb[0] && reg_wdata[4];
+  assign drained = invalidating && quads_drained && !unit_busy;
+  assign acknowledge = inval_request && inval_done;
+
+  // The scheduler's busy flag is registered, so unit_busy can read 0 for
+  // the cycle after a window moves from the merger into an empty scheduler.
+  // The request therefore waits for two drained cycles in a row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidating  <= 1'b0;
+      drained_last  <= 1'b0;
+      inval_request <= 1'b0;
+    end else begin
+      invalidating  <= invalidate_write || (invalidating && !acknowledge);
+      drained_last  <= drained;
+      if (acknowledge)
+        inval_request <= 1'b0;
+      else if (drained && drained_last && !inval_done)
+        inval_request <= 1'b1;
+    end
+  end
+
+  assign quad_hold = pending || invalidating;
+
+  // ==========================================================================
   // Read data
   // ==========================================================================
 
@@ -154,7 +190,7 @@ module txu_regfile (
     if (select_ctrl)
       read_value = {28'b0, collapse};
     else if (select_status)
-      read_value = {30'b0, pending, unit_busy};
+      read_value = {29'b0, invalidating, pending, unit_busy};
     else if (select_base_low)
       read_value = read_descriptor[31:0];
     else if (select_base_high)

@@ -45,7 +45,10 @@ module txu_tags (
   output logic [127:0]  s2_lane_slots,
   output logic [7:0]    s2_lane_set,
   output logic [1:0]    s2_set_valid,
-  output logic [7:0]    s2_set_entry
+  output logic [7:0]    s2_set_entry,
+
+  input  logic          invalidate,
+  output logic          idle
 );
 
   // ==========================================================================
@@ -185,11 +188,13 @@ module txu_tags (
       checks_armed <= 1'b1;
   end
 
-  // Issue and replay are held while a fill owns the macros and the banks
+  // Issue and replay are held while a fill owns the macros and the banks.
+  // No lookup compares and no fill writes while the valid bits are cleared.
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (!((tag_read || fill_write) && (|s1_valid_next)));
       assert (!(fill_write && (|s2_lane_valid)));
+      assert (!(invalidate && ((|s1_valid) || (|s2_set_valid) || fill_write)));
     end
   end
 
@@ -301,7 +306,8 @@ module txu_tags (
 
   assign victim_way = {victim[1], victim[0]};
 
-  // State update: reservations and hits at edge 2, fills in their own cycle
+  // State update: reservations and hits at edge 2, fills in their own cycle,
+  // and the invalidation's clear in a cycle of its own
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q   <= '0;
@@ -319,6 +325,9 @@ module txu_tags (
             pending_q[set][way] <= 1'b1;
           end
         end
+
+        if (invalidate)
+          valid_q[set] <= 4'b0000;
 
         if (fill_write && head_set == set[6:0])
           plru_q[set] <= plru_touch(plru_q[set], head_way);
@@ -375,5 +384,7 @@ module txu_tags (
     s2_lane_set   <= s2_set_next;
     s2_set_entry  <= s1_entry;
   end
+
+  assign idle = ~|s1_valid & ~|s2_set_valid;
 
 endmodule
