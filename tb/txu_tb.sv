@@ -254,14 +254,15 @@ module txu_tb;
         reg_check(12'(12'h100 + 16 * n + 4 * r));
   endtask
 
-  task automatic check_status(logic [1:0] expected);
+  // STATUS bits: INVALIDATING, COMMIT, BUSY
+  task automatic check_status(logic [2:0] expected);
     logic [2:0]  response;
     logic [31:0] data;
     longint      response_cycle;
     take_axi();
     raw_read(STATUS, data, response, response_cycle);
     give_axi();
-    if (response != OKAY || data !== {30'd0, expected})
+    if (response != OKAY || data !== {29'd0, expected})
       fail($sformatf("STATUS reads %h (%b), expected %h", data, response, expected));
   endtask
 
@@ -1537,7 +1538,7 @@ module txu_tb;
     set_traffic(50, 50, 50, 2, 40);
     for (int i = 0; i < 40; i++) send(groups_33(1, pick(0, 127), pick(0, 127), pick(0, 127), pick(0, 127)));
     drain("end");
-    check_status(2'b00);
+    check_status(3'b000);
   endtask
 
   // ==========================================================================
@@ -1587,7 +1588,7 @@ module txu_tb;
     reset_all();
     $display("case: reset values");
     check_all_registers();
-    check_status(2'b00);
+    check_status(3'b000);
 
     $display("case: every descriptor and masking of unused bits");
     for (int n = 0; n < 16; n++)
@@ -1636,7 +1637,7 @@ module txu_tb;
     give_axi();
     if (response != OKAY && response != SLVERR)
       fail($sformatf("write to STATUS answered %b", response));
-    check_status(2'b00);
+    check_status(3'b000);
     check_all_registers();
 
     $display("case: write and read ordering");
@@ -1658,10 +1659,10 @@ module txu_tb;
     for (int i = 0; i < 3; i++) send(tile_quad(2, i, 1));
     wait_requests(1);
     wait_cycles(20);
-    check_status(2'b01);
+    check_status(3'b001);
     l1.hold = 1'b0;
     drain("busy");
-    check_status(2'b00);
+    check_status(3'b000);
 
     $display("case: commit while quads stream");
     set_traffic(100, 30, 100, 2, 10);
@@ -1684,7 +1685,7 @@ module txu_tb;
     random_traffic(plusarg_int("quads", 3000));
     drain("random traffic");
     check_all_registers();
-    check_status(2'b00);
+    check_status(3'b000);
   endtask
 
   task automatic test_reset_core();
@@ -1731,7 +1732,7 @@ module txu_tb;
     random_traffic(plusarg_int("quads", 1200) / (resets + 1));
     drain("after core resets");
     check_all_registers();
-    check_status(2'b00);
+    check_status(3'b000);
   endtask
 
   // Background accesses touch descriptors 8 to 15 only, which no quad uses
@@ -1834,7 +1835,7 @@ module txu_tb;
     random_traffic(plusarg_int("quads", 1600) / (resets + 1));
     drain("after AXI resets");
     check_all_registers();
-    check_status(2'b00);
+    check_status(3'b000);
   endtask
 
   // ==========================================================================
@@ -2024,7 +2025,7 @@ module txu_tb;
     drain("golden vectors");
     if (golden_beats.size() != 0)
       fail($sformatf("%0d golden beats left over", golden_beats.size()));
-    check_status(2'b00);
+    check_status(3'b000);
   endtask
 
   // ==========================================================================

@@ -457,6 +457,11 @@ package txu_tb_ref;
       pending[way] = 1'b0;
       use_way(way);
     endfunction
+
+    // CTRL.INVALIDATE clears the valid bits and keeps the pseudo-LRU bits
+    function void invalidate();
+      valid = '0;
+    endfunction
   endclass
 
   // ==========================================================================
@@ -492,7 +497,7 @@ package txu_tb_ref;
 
     function logic [31:0] value(logic [11:0] address);
       desc_t entry;
-      if (address == 12'h000) return {28'd0, collapse};
+      if (address == 12'h000) return {27'd0, 1'b0, collapse};
       if (!is_desc(address)) return 32'd0;
       entry = desc[address[7:4]];
       case (address[3:2])
