@@ -18,8 +18,9 @@
 #   every port, shift       40% = 4000 ps       4000 + 50 = 4050 ps
 #
 # The ports that face top logic (issue_*, alloc_*, reg_*, issue_hold,
-# entry_free, rst_n, scan_*) take the top's half-period rule, so the top
-# keeps 450 ps of each of those cycles for its wire and logic.
+# entry_free, inval_request, inval_done, rst_n, scan_*) take the top's
+# half-period rule, so the top keeps 450 ps of each of those cycles for its
+# wire and logic.
 #
 # Units are ps and fF.
 
@@ -84,6 +85,16 @@ set_input_delay  {*}$core -max $half $reg_in
 set_input_delay  {*}$core -min 0     $reg_in
 set_output_delay {*}$core -max $half $reg_out
 set_output_delay {*}$core -min 0     $reg_out
+
+# ----------------------------------------------------------------------------
+# Cache invalidation handshake with the top's tag control
+# ----------------------------------------------------------------------------
+set inval_in  [get_ports inval_done]
+set inval_out [get_ports inval_request]
+set_input_delay  {*}$core -max $half $inval_in
+set_input_delay  {*}$core -min 0     $inval_in
+set_output_delay {*}$core -max $half $inval_out
+set_output_delay {*}$core -min 0     $inval_out
 
 # ----------------------------------------------------------------------------
 # Reset and scan

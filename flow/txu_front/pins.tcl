@@ -17,9 +17,10 @@ proc ports_like {patterns} {
 # Quad interface faces the top's quad pins on the west edge
 set_io_pin_constraint -region left:* -pin_names [ports_like {quad_*}]
 
-# Issue and allocation face the tag column and cache pipeline to the east
+# Issue, allocation and the invalidation pair face the tag column and cache
+# pipeline to the east
 set_io_pin_constraint -region right:* \
-  -pin_names [ports_like {issue_* alloc_* entry_free}]
+  -pin_names [ports_like {issue_* alloc_* entry_free inval_*}]
 
 # Clock, reset, scan and register access come from the south
 set_io_pin_constraint -region bottom:* \
