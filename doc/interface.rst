@@ -198,6 +198,7 @@ The effect of each reset alone is given in the following table.
 Event                      Effect
 =========================  ===================================================================
 ``rst_n`` low              core domain, partition, cache state and registers return to reset.
+                           ``rst_n`` must stay low for at least 4 cycles of ``clk``.
                            ``quad_ready``, ``filter_valid``, ``miss_valid`` and ``fill_credit``
                            are low. An AXI access in progress or arriving completes with
                            SLVERR and has no effect.

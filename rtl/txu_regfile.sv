@@ -176,6 +176,16 @@ module txu_regfile (
 
   assign quad_hold = pending || invalidating;
 
+  // STATUS.BUSY holds over the same one-cycle gap for software polling
+  logic busy_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy_last <= 1'b0;
+    else
+      busy_last <= unit_busy;
+  end
+
   // ==========================================================================
   // Read data
   // ==========================================================================
@@ -190,7 +200,7 @@ module txu_regfile (
     if (select_ctrl)
       read_value = {28'b0, collapse};
     else if (select_status)
-      read_value = {29'b0, invalidating, pending, unit_busy};
+      read_value = {29'b0, invalidating, pending, unit_busy || busy_last};
     else if (select_base_low)
       read_value = read_descriptor[31:0];
     else if (select_base_high)
