@@ -120,7 +120,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/place/results/asap7/$(1)/base
 FLOORPLAN_SCRIPTS := flow/common.mk flow/setRC.tcl flow/floorplan.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/spares.tcl
 
 # Floorplan from the netlist, constraints, outline and floorplan scripts;
 # placement from the floorplan and the stitch; checks from the placement.
@@ -138,7 +138,7 @@ $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/place/floorplan.sha $(2) $(O
 	cp constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
 	$$(call flow,$(1)) do-1_synth do-floorplan
 
-$(eval $(call stamp,$(BUILD)/$(1)/place/place.sha,,$(call results,$(1))/2_floorplan.odb $(PLACE_SCRIPTS)))
+$(eval $(call stamp,$(BUILD)/$(1)/place/place.sha,,$(call results,$(1))/2_floorplan.odb $(PLACE_SCRIPTS) $(4)))
 
 $(call results,$(1))/3_place.odb: $(BUILD)/$(1)/place/place.sha $(call results,$(1))/2_floorplan.odb
 	$$(call flow,$(1)) do-place
@@ -208,7 +208,11 @@ $(ABSTRACT_VIEWS) &: $(FRONT_FINAL)/final.def flow/abstract.tcl
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-$(eval $(call floorplan_rules,bayfield_txu,$(TOP_NETLIST),$(ABSTRACT_VIEWS)))
+# The top continues the partition's chains, so its stitch reads their lengths.
+$(call results,txu_front)/scan_chains.txt: $(call results,txu_front)/3_place.odb
+	@test -f $@ || { echo "$@ is missing: rerun the partition's placement"; exit 1; }
+
+$(eval $(call floorplan_rules,bayfield_txu,$(TOP_NETLIST),$(ABSTRACT_VIEWS),$(call results,txu_front)/scan_chains.txt))
 
 place-top: place-front $(BUILD)/bayfield_txu/check/check.txt
 

@@ -501,10 +501,17 @@ in ``shift``.
 10. Scan and clock gating
 =========================
 
-Scan uses 16 chains of flip-flops of one clock each: chains 0 to 7 inside
-``txu_front``, 8 to 14 in the top's core domain and 15 in the ``axi_clk``
-domain. Flip-flops are swapped to scan cells after the floorplan and
-stitched by location after global placement. ASAP7's scan flip-flop has
+Scan uses 16 chains of flip-flops of one clock each. Chains 0 to 7 begin
+inside ``txu_front`` and continue through a segment of the top's core
+flip-flops to the top's ``scan_out`` pins, chains 8 to 14 lie in the top's
+core domain alone, and chain 15 holds the ``axi_clk`` domain. The segments
+make the 15 ``clk`` chains equal in length: with ``P`` flip-flops in each
+partition chain and ``T`` core flip-flops at the top, every chain holds
+``(8P + T) / 15`` flip-flops, about 2,014 at the freeze (8 chains of 1,355
+in the partition and 19,368 at the top), so the shift time is that of the
+average chain. Flip-flops are swapped to scan cells after the floorplan and
+stitched by location after global placement, the top's segments in the
+strips next to the partition. ASAP7's scan flip-flop has
 only an inverted output, so every chain inverts at each stage. Clock gates
 sit on the output queue entries, fill buffer entries, descriptors and wide
 stage registers, with their test enable on ``scan_en``.
@@ -672,4 +679,10 @@ cache invalidation          second design review, case S5: cached texels could n
                             STATUS.INVALIDATING and the partition pair
                             ``inval_request`` and ``inval_done`` (interface
                             specification, sections 3.2 and 5)
+STATUS.BUSY                 found while the invalidation was added: the scheduler's
+                            busy flag is registered, so BUSY read 0 for the cycle
+                            in which a window passed from the merger into an empty
+                            scheduler. BUSY now also holds for the cycle after the
+                            unit's busy terms fall, and the invalidation's request
+                            waits for two drained cycles in a row
 ==========================  ==========================================================

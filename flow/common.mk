@@ -29,3 +29,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/setRC.tcl
 # ----------------------------------------------------------------------------
 export PRE_MACRO_PLACE_TCL           = $(PROJECT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+# One cluster holds 26 gates, enough for either ECO's patch with room.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_L:4 NOR2x1_ASAP7_75t_L:4 INVx2_ASAP7_75t_L:4 \
+                     AOI22x1_ASAP7_75t_L:2 OAI22x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:2 \
+                     AND2x2_ASAP7_75t_L:2 OR2x2_ASAP7_75t_L:2 XOR2x1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:2

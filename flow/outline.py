@@ -13,7 +13,8 @@ import os
 import re
 
 UTILIZATION = 0.44     # cells of both levels and SRAMs over core less keep-out
-PARTITION_UTILIZATION = 0.60  # the partition holds no macros
+PARTITION_UTILIZATION = 0.54  # the partition holds no macros
+FROZEN_CORE = (382.32, 191.16)  # core fixed at the RTL freeze, from commit d1de01f
 ASPECT = 2.0           # core width over core height
 KEEPOUT_SHARE = 0.2    # keep-out side over core height
 PLANNED_CELLS = 12500  # um2 of both levels, used until the top is synthesized
@@ -75,9 +76,14 @@ def main():
 
     # Core of aspect 2:1 with a square keep-out of a fifth of its height:
     # 2 H^2 - (H/5)^2 = total / utilization
+    # The die is fixed at the freeze, and only the partition follows later
+    # synthesis. The derivation stands for a design that has not been frozen.
     total = front_area + top_area + macro_area
-    height = up(math.sqrt(total / UTILIZATION / (ASPECT - KEEPOUT_SHARE ** 2)), 2 * ROW)
-    width = up(ASPECT * height, 4 * SITE)
+    if FROZEN_CORE:
+        width, height = FROZEN_CORE
+    else:
+        height = up(math.sqrt(total / UTILIZATION / (ASPECT - KEEPOUT_SHARE ** 2)), 2 * ROW)
+        width = up(ASPECT * height, 4 * SITE)
     keepout = up(KEEPOUT_SHARE * height, 2 * ROW)
     free = width * height - keepout * keepout
 

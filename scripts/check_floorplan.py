@@ -496,7 +496,11 @@ def check_scan(report, layout, level, partitions):
 
     # clocks
     inner, unseen, inner_errors = partition_lengths(partition_chains, partitions)
-    members = [(name, flops, clock_of(flops)) for name, _, flops, _ in own_chains] + inner
+    here = {name: flops for name, _, flops, _ in partition_chains}
+    members = [(name, flops, clock_of(flops)) for name, _, flops, _ in own_chains]
+    for name, flops, clocks in inner:
+        tail = here[name]
+        members.append((name, flops + tail, clocks | clock_of(tail) if tail else clocks))
     domains = defaultdict(list)
     mixed = list(inner_errors)
     for name, flops, clocks in members:
@@ -515,7 +519,7 @@ def check_scan(report, layout, level, partitions):
         report.check("scan_clocks", True, "one clock a chain: " + (summary or "no chains"))
 
     # coverage
-    chained = {f.getId() for c in own_chains for f in c[2]}
+    chained = {f.getId() for c in chains for f in c[2]}
     missing = [i.getName() for i in scan_flops if i.getId() not in chained]
     detail = "%d scan flops, %d other flops" % (len(scan_flops), len(plain_flops))
     if missing:

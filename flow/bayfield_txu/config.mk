@@ -46,5 +46,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.55
-export SCAN_CHAINS   = clk:8-14 axi_clk:15-15
+export SCAN_CHAINS       = clk:0-14 axi_clk:15-15
+export SCAN_LEADS        = u_front:0-7
+export SCAN_LEAD_LENGTHS = $(BUILD)/txu_front/place/results/asap7/txu_front/base/scan_chains.txt
 export SCAN_EXCLUDE  = u_core_reset.* u_axi_reset.*
+
+# Spares beside the output queue and the miss table
+export SPARE_CLUSTERS = outq:u_outq* miss:u_miss*

@@ -33,3 +33,6 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS   = clk:0-7
+
+# Spares beside the LOD unit and the scheduler's select loop
+export SPARE_CLUSTERS = lod:u_lod* sched:u_sched.select_*
