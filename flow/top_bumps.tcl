@@ -2,13 +2,13 @@
 # top_bumps.tcl : bump array and supply feed points on M9
 # ============================================================================
 
-# Bumps stand at a 40 um pitch in x, checkered VDD and VSS. Two rows lie
-# over each SRAM row, where the macros draw most of the current, and two
-# over the channel between them. Each bump is a 24 um pad, fed where it
-# covers a strap of its own net, at three points along the strap.
+# Bumps stand on a 40 um square pitch, 10 columns by 5 rows centred on the
+# die, checkered VDD and VSS. The outer rows lie over the SRAM rows. Each
+# bump is a 24 um pad, fed where it covers an M9 strap of its own net, at
+# three points along the strap.
 set bump_pad   24.0
 set bump_xs    {13.3 53.3 93.3 133.3 173.3 213.3 253.3 293.3 333.3 373.3}
-set bump_ys    {12.0 32.0 77.5 117.5 163.5 183.5}
+set bump_ys    {17.74 57.74 97.74 137.74 177.74}
 set feed_steps {-8.0 0.0 8.0}
 
 set block [ord::get_db_block]
