@@ -66,6 +66,6 @@ macros and cells, and were not taken. Run E replaces the six bump rows,
 whose 24 um pads at a 20 um row pitch would have overlapped, with a square
 array of 10 by 5 bumps at 40 um, 25 a net, for the same drop.
 
-Run E's grid and bumps are the top's from commit bedbc60 on:
+Run E's grid and bumps are the top's from commit 2a6dfce on:
 ``flow/bayfield_txu/pdn.tcl`` and ``flow/top_bumps.tcl``. The drop of the
 new layout in its own sign-off is recorded in the top's sign-off record.
