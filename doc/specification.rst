@@ -640,18 +640,125 @@ The 6-cycle latency leaves no spare stage. Any stage that cannot close in
 one cycle must be split by moving work to the front end, which has no
 latency limit, never by adding a stage between issue and the filter port.
 
-14. ECO provisions
-==================
+14. Revision B
+==============
 
-ECO 1 adds the collapse guard to ``txu_lod``: a collapse is taken only
-when ``max(len_x, len_y) <= 2 * min(len_x, len_y)``. ECO 2 adds a 3-bit
-saturating age counter to the scheduler's select loop that forces the
-oldest window's head group to lookup 0 after four waiting cycles. The base
-keeps both derivative lengths registered and closes the select loop with at
-least 10% of the period to spare. The layout flow repairs the loop's
-registers against a 130 ps reserve up to global routing, and the loop has
-+119.3 ps at SS in the partition's sign-off timing (run record of the
-partition's routing, commit 494588d).
+Revision A is the RTL frozen in section 15. Revision B carries ECO 1 and
+ECO 2, which are applied as functional ECOs to the routed database of
+``txu_front``. ECO 1 changes ``txu_lod`` and ECO 2 changes ``txu_sched``,
+and no other unit or port changes. The base keeps both derivative lengths
+registered and closes the select loop with at least 10% of the period to
+spare. The layout flow repairs the loop's registers against a 130 ps
+reserve up to global routing, and the loop has +136.1 ps at SS in the
+partition's sign-off timing (plan review findings, section 1.1).
+
+14.1 ECO 1, collapse guard
+--------------------------
+
+A quad collapses only when its footprint is close to square. The guard
+compares the two derivative lengths of section 3.3::
+
+   guard = max(len_x, len_y) <= 2 * min(len_x, len_y)
+
+``len_x`` is taken between pixels 0 and 1 and ``len_y`` between pixels 0
+and 2, so the guard compares the two screen axes of the quad. Each length is
+already the larger of its ``s`` and ``t`` differences, and the texture axes
+are not compared with each other. The lengths are the values registered
+beside the collapse decision (``stage4_length_x`` and ``stage4_length_y``),
+which are those of section 3.3 before bias, bounds and the descriptor clamp.
+Each is unsigned, 24 bits wide with 8 fraction bits, and at most
+``2^24 - 1``. Twice the smaller length is formed in 25 bits, so the compare
+is exact and nothing saturates. The guard is equivalent to
+``len_x <= 2*len_y`` and ``len_y <= 2*len_x`` together.
+
+In revision B the collapse table of section 3.4 reads as given in the
+following table, in which the first matching row applies.
+
+=========================================  =====================  ====================
+Condition                                  Levels and weights     Beats
+=========================================  =====================  ====================
+``f = 0``                                  ``L`` at 16            1
+``guard`` and ``f <= d``                   ``L`` at 16            1
+``guard`` and ``f >= 16 - d``              ``L+1`` at 16          1
+otherwise                                  ``L`` at ``16 - f``,   2 (fine first)
+                                           ``L+1`` at ``f``
+=========================================  =====================  ====================
+
+A quad with ``f = 0`` gives one beat whatever the guard. A quad that fails
+the guard with ``f`` not 0 is sampled at both levels even where ``f`` lies
+within ``d`` of a level, with the weights of the last row. The guard reads
+only the lengths, so a fraction that the bias or the bounds set is guarded
+by the same lengths, and with ``d = 0`` the guard changes nothing.
+
+The guard's outcome at the edges of its range is given in the following
+table, with lengths in units of 1/256 texel.
+
+===================  ===================  =======  ========================================
+``len_x``            ``len_y``            Guard    Note
+===================  ===================  =======  ========================================
+0                    0                    pass     0 <= 0, as for equal pixels (``rho = 0``)
+0                    1 or more            fail     one axis zero, the other not
+1 or more            0                    fail     one axis zero, the other not
+``n``                ``n``                pass     equal lengths
+``n``                ``2n``               pass     ratio of exactly 2, either axis larger
+``n``                ``2n + 1``           fail     ratio above 2 by one LSB
+``2^24 - 1``         ``2^23``             pass     largest lengths, 25-bit compare
+===================  ===================  =======  ========================================
+
+14.2 ECO 2, age override
+------------------------
+
+ECO 2 bounds the wait of section 5.2. A 3-bit counter ``age`` follows the
+head group ``a1`` of window A, the oldest eligible window with pending
+fetches. A cycle is a waiting cycle when A exists (so issue is not held)
+and ``a1`` still has pending fetches at the end of the cycle. That is the
+case when B takes lookup 0 and ``a1`` takes no lookup, or takes lookup 1
+and leaves fetches pending because of banks or the 8-lane limit. The
+counter is updated at every clock edge as given in the following table, in
+which the first matching row applies.
+
+=======================================  =========================================
+Cycle                                    ``age`` at the next edge
+=======================================  =========================================
+core reset                               0
+issue held (sections 7.2 and 7.3)        unchanged
+waiting cycle                            ``age + 1``, held at 7
+any other cycle                          0
+=======================================  =========================================
+
+The counter therefore restarts in the cycle in which ``a1`` issues its last
+pending fetch, whether on lookup 0 or on lookup 1, and also when no window
+is ready. It never counts cycles of another group: when ``a1`` is done,
+the next head group of A, or the head group of the next oldest window,
+starts from 0.
+
+The override is bit 2 of the counter, a flip-flop. In a cycle in which it
+is set (``age`` of 4 or more), the first row of the select table of section
+5.2 applies whatever the sizes: ``a1`` takes lookup 0 and issues every
+pending fetch, and lookup 1 goes to ``a2``, else ``b1``. After four waiting
+cycles ``a1`` therefore takes lookup 0 in the fifth cycle in which it is
+ready, and the counter restarts. The counter reaches 4 at most, and the
+saturation at 7 is kept only as a bound on the state.
+
+Issue hold stops the count. While issue is held no window is a
+candidate, the counter keeps its value, and an override that was set stays
+set, so ``a1`` takes lookup 0 in the first cycle after the hold. A held
+cycle is neither a waiting cycle nor a restart.
+
+The override does not change eligibility or the order of entry allocation
+(section 5.1). The output-queue deadlock rule of the second review (case S1)
+therefore holds unchanged: a window issues only while it holds an entry,
+and entries are allocated in beat order. The override only ever gives
+lookup 0 to the oldest window, which holds the entry of the oldest beat
+that is still waiting for fetches, so it cannot keep a younger beat from
+an entry that it needs. In revision A the wait of ``a1`` ends at the latest
+when the output queue is full. In revision B it lasts at most four cycles
+in which ``a1`` is ready.
+
+The override gates the size compare (``smaller``), which is formed from the
+head sizes in registers beside the window order, and not the compare's
+result. It therefore adds no gate on the path from the slot state through
+the window order to ``b_wins`` and the next loop state.
 
 15. RTL freeze
 ==============
