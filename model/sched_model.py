@@ -167,7 +167,7 @@ def simulate(beats, windows, spans, policy="base", free_rule="all", entries=OUTP
     out = 0
     free = entries
     returns = {}
-    age, age_key = 0, None
+    age = 0
     issued_total = lookups_total = 0
     cycle = 0
     idle = 0
@@ -223,10 +223,12 @@ def simulate(beats, windows, spans, policy="base", free_rule="all", entries=OUTP
             issued_windows = {first.window} | ({second.window} if second else set())
             progress = True
 
-            if head.window != age_key:
-                age, age_key = 0, head.window
-            if first is not head:
-                age = min(age + 1, 7)
+
+        # ECO 2 age counter
+        if head is not None and head.pending:
+            age = min(age + 1, 7)
+        else:
+            age = 0
 
         # group waits
         if issued_windows:
@@ -347,10 +349,10 @@ class Workload:
     lasts: list
 
 
-def sample_workload(name, quads):
+def sample_workload(name, quads, revision="a"):
     sampled = []
     for index, quad in enumerate(quads):
-        _, quad_beats = txu.sample_quad(quad, [WORKLOAD_DESC], WORKLOAD_COLLAPSE, index)
+        _, quad_beats = txu.sample_quad(quad, [WORKLOAD_DESC], WORKLOAD_COLLAPSE, index, revision)
         sampled += quad_beats
     return Workload(name=name, keys=beat_keys(sampled),
                     quads=[b.quad for b in sampled], lasts=[b.last for b in sampled])
@@ -394,6 +396,7 @@ def corner_cases(window_taps):
 
 WINDOW_SIZES = (8, 16, 24)
 POLICIES     = ("base", "eco2", "oldest")
+REVISION_POLICY = {"a": "base", "b": "eco2"}
 
 
 def rate_rows(workloads, policy="base", entries=OUTPUT_ENTRIES, sizes=WINDOW_SIZES):
@@ -442,18 +445,22 @@ def main():
     parser = argparse.ArgumentParser(description="Bayfield-TXU scheduler cycle model")
     parser.add_argument("--quads", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--policy", choices=POLICIES, default="base")
+    parser.add_argument("--revision", choices=txu.REVISIONS, default="a",
+                        help="collapse rule and select policy of the revision")
+    parser.add_argument("--policy", choices=POLICIES,
+                        help="select policy, overriding the revision's")
     parser.add_argument("--entries", type=int, default=OUTPUT_ENTRIES)
     parser.add_argument("--brief", action="store_true", help="rates only")
     args = parser.parse_args()
 
+    policy = args.policy or REVISION_POLICY[args.revision]
     rng = random.Random(args.seed)
-    workloads = [sample_workload("sustained", sustained_quads(rng, args.quads)),
-                 sample_workload("peak", peak_quads(rng, args.quads))]
+    workloads = [sample_workload("sustained", sustained_quads(rng, args.quads), args.revision),
+                 sample_workload("peak", peak_quads(rng, args.quads), args.revision)]
 
-    print("Rates, %s policy, %d output entries, %d quads a workload" % (
-        args.policy, args.entries, args.quads))
-    print_rates(rate_rows(workloads, args.policy, args.entries))
+    print("Rates, revision %s, %s policy, %d output entries, %d quads a workload" % (
+        args.revision.upper(), policy, args.entries, args.quads))
+    print_rates(rate_rows(workloads, policy, args.entries))
     if args.brief:
         return
 
