@@ -1995,7 +1995,7 @@ module txu_tb;
     bit           found;
     found = read_hex_lines("tests/cases/golden_quads.hex", 72, quad_lines);
     found = read_hex_lines("tests/cases/golden_desc.hex", 0, desc_lines) && found;
-    found = read_hex_lines("tests/cases/golden_beats.hex", 161, beat_lines) && found;
+    found = read_hex_lines(golden_beats_file(), 161, beat_lines) && found;
     if (!found || quad_lines.size() == 0 || beat_lines.size() == 0) begin
       fail("golden vectors missing or empty");
       return;

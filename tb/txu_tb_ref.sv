@@ -186,13 +186,18 @@ package txu_tb_ref;
       end
     endfunction
 
-    static function automatic int quad_lod(logic [287:0] quad, desc_t desc);
+    static function automatic void quad_lengths(logic [287:0] quad, desc_t desc,
+                                                output longint len_x, output longint len_y);
       longint s[4], t[4];
-      longint len_x, len_y, rho;
-      int     raw, bias, min_lod, max_lod, l1, l2, lod;
       quad_coordinates(quad, desc, s, t);
       len_x = larger(magnitude(s[1] - s[0]), magnitude(t[1] - t[0]));
       len_y = larger(magnitude(s[2] - s[0]), magnitude(t[2] - t[0]));
+    endfunction
+
+    static function automatic int quad_lod(logic [287:0] quad, desc_t desc);
+      longint len_x, len_y, rho;
+      int     raw, bias, min_lod, max_lod, l1, l2, lod;
+      quad_lengths(quad, desc, len_x, len_y);
       rho   = larger(len_x, len_y);
       raw   = lod_raw_of(rho);
 
@@ -205,18 +210,33 @@ package txu_tb_ref;
       return lod;
     endfunction
 
+    // Revision B (+revision=b) carries the collapse guard of ECO 1
+    static function automatic bit revision_b();
+      string revision;
+      return $value$plusargs("revision=%s", revision) && revision.tolower() == "b";
+    endfunction
+
+    static function automatic bit collapse_guard(logic [287:0] quad, desc_t desc);
+      longint len_x, len_y;
+      if (!revision_b()) return 1'b1;
+      quad_lengths(quad, desc, len_x, len_y);
+      return larger(len_x, len_y) <= 2 * smaller(len_x, len_y);
+    endfunction
+
     static function automatic levels_t quad_levels(logic [287:0] quad, desc_t desc, int collapse);
       levels_t result;
       int lod, whole, fraction;
+      bit guard;
       lod      = quad_lod(quad, desc);
       whole    = lod >> 4;
       fraction = lod & 15;
+      guard    = collapse_guard(quad, desc);
       result   = '0;
-      if (fraction == 0 || fraction <= collapse) begin
+      if (fraction == 0 || (guard && fraction <= collapse)) begin
         result.count   = 1;
         result.level0  = 5'(whole);
         result.weight0 = 5'd16;
-      end else if (fraction >= 16 - collapse) begin
+      end else if (guard && fraction >= 16 - collapse) begin
         result.count   = 1;
         result.level0  = 5'(whole + 1);
         result.weight0 = 5'd16;
@@ -375,6 +395,14 @@ package txu_tb_ref;
 
   function automatic beats_t quad_beats(logic [287:0] quad, desc_t desc, int collapse);
     return txu_tb_model::quad_beats(quad, desc, collapse);
+  endfunction
+
+  function automatic bit revision_b();
+    return txu_tb_model::revision_b();
+  endfunction
+
+  function automatic string golden_beats_file();
+    return revision_b() ? "tests/cases/golden_beats_b.hex" : "tests/cases/golden_beats.hex";
   endfunction
 
   function automatic logic [287:0] make_quad(logic [31:0] u[4], logic [31:0] v[4],
