@@ -340,7 +340,7 @@ when the beat is loaded into the output register).
 Select policy    10 entries  12 entries  14 entries  16 entries
 ===============  ==========  ==========  ==========  ==========
 base             2.17-2.18   2.02-2.04   1.94-1.96   1.89-1.92
-with ECO 2       2.03-2.05   1.89-1.92   1.87-1.89   1.87-1.89
+with ECO 2       2.09-2.10   1.94-1.96   1.88-1.91   1.87-1.89
 ===============  ==========  ==========  ==========  ==========
 
 Ten entries, sized from the hit latency alone, miss the 2.0 cycles a quad
@@ -760,6 +760,57 @@ head sizes in registers beside the window order, and not the compare's
 result. It therefore adds no gate on the path from the slot state through
 the window order to ``b_wins`` and the next loop state.
 
+14.3 Implementation
+-------------------
+
+Both ECOs are kept as patches of revision A's RTL, ECO 1 on ``txu_lod``
+and ECO 2 on ``txu_sched``, in ``eco/``. ``make rev-b`` copies the RTL and
+applies both in order without fuzz (``make rev-a1`` applies ECO 1 alone),
+and the testbench runs revision B with ``+revision=b``, which makes its
+reference apply the guard.
+
+The following table gives the cells of each change. The counts come from
+synthesis of the partition at SS with the flow's settings, revision A from
+the unchanged RTL and the changed unit from revision B. The same ``txu_lod``
+gave 6,929 cells in a synthesis of revision A with ECO 1 alone, so the
+guard costs 69 to 99 cells by synthesis, against the ECO budget of about 60
+gates.
+
+=====  =============  ==========  ==========  =====  ===========
+ECO    Unit           Cells, A    Cells, B    Added  Added flops
+=====  =============  ==========  ==========  =====  ===========
+1      ``txu_lod``    6,830       6,899       69     0
+2      ``txu_sched``  18,142      18,219      77     3
+=====  =============  ==========  ==========  =====  ===========
+
+The partition has 48,098 cells (10,938 registers) in revision A and 48,232
+(10,941 registers) in revision B. The difference of 134 cells includes the
+restructuring of other units from one synthesis to the next.
+
+The select loop is timed on the synthesized netlists at SS with ideal
+clocks and no wires. Its worst path has 132.1 ps of slack in revision A and
+133.4 ps in revision B, so ECO 2 costs the loop nothing. The worst path from
+the override flip-flop has 257.9 ps and the counter's input 252.3 ps, both
+outside the loop's critical paths. The guard of ECO 1 lies outside the loop
+in stage 5 of ``txu_lod``, whose worst output path falls from 616.4 ps to
+171.8 ps of slack, because synthesis builds the two compares as slow
+ripple chains where the slack allows.
+
+The throughput of revision B is given in the following table (4,000 quads,
+16 taps, 16 output entries).
+
+=========================  ============  ============
+Source                     Revision A    Revision B
+=========================  ============  ============
+cycle model, seed 1        1.915         1.889
+cycle model, seed 2        1.889         1.865
+cycle model, peak          1.003         1.003
+testbench, ``workload``    1.921         1.895
+=========================  ============  ============
+
+The sustained workload is isotropic, so ECO 1 does not change its beats and
+the gain is ECO 2's alone. Both revisions meet 2.0 cycles a quad.
+
 15. RTL freeze
 ==============
 
@@ -779,4 +830,6 @@ cache invalidation          second design review, case S5: cached texels could n
                             STATUS.INVALIDATING and the partition pair
                             ``inval_request`` and ``inval_done`` (interface
                             specification, sections 3.2 and 5)
+collapse guard, age         revision B carries ECO 1 and ECO 2 (section 14). Both are
+override                    kept as patches, and the RTL itself stays revision A
 ==========================  ==========================================================
