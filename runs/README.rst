@@ -49,4 +49,6 @@ testbench          bc5e38e     ``cycles_per_quad``          1.921       ``testbe
 testbench          bc5e38e     ``peak_cycles_per_quad``     1.005       ``testbench.rst``
 testbench          1f72592     ``peak2_cycles_per_quad``    1.005       sign-off figures
 testbench          1f72592     ``peak4_cycles_per_quad``    2.010       sign-off figures
+cycle model, B     4f42979     sustained, cycles a quad     1.889       ``revision_b.rst``
+testbench, B       64bf7d7     ``cycles_per_quad``          1.895       ``revision_b.rst``
 =================  ==========  ===========================  ==========  =====================
