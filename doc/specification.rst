@@ -809,7 +809,10 @@ testbench, ``workload``    1.921         1.895
 =========================  ============  ============
 
 The sustained workload is isotropic, so ECO 1 does not change its beats and
-the gain is ECO 2's alone. Both revisions meet 2.0 cycles a quad.
+the gain is ECO 2's alone. Both revisions meet 2.0 cycles a quad. In the
+cycle model's case of review finding S1 (groups 2, 2, 1 and 1 ahead of 40
+windows of 3 and 3), revision B completes in 58 cycles against 69, and no
+group waits more than four cycles.
 
 15. RTL freeze
 ==============
