@@ -783,8 +783,9 @@ ECO    Unit           Cells, A    Cells, B    Added  Added flops
 2      ``txu_sched``  18,142      18,219      77     3
 =====  =============  ==========  ==========  =====  ===========
 
-The partition has 48,098 cells (10,938 registers) in revision A and 48,232
-(10,941 registers) in revision B. The difference of 134 cells includes the
+Before the cache invalidation was added, the partition had 48,098 cells
+(10,938 registers) in revision A and 48,232 (10,941 registers) in revision
+B. The difference of 134 cells includes the
 restructuring of other units from one synthesis to the next.
 
 The select loop is timed on the synthesized netlists at SS with ideal

@@ -45,7 +45,8 @@ expected::
 ============
 
 The partition was synthesized three times in one build folder with the
-flow's settings: revision A from ``rtl/``, revision A with ECO 1 alone
+flow's settings, on the RTL of commit 8ecc624, before the cache
+invalidation: revision A from ``rtl/``, revision A with ECO 1 alone
 (``make synth-front-rev-a1``) and revision B (``make synth-front-rev-b``).
 
 ==================  ==========  ==========  ==========
