@@ -340,7 +340,7 @@ when the beat is loaded into the output register).
 Select policy    10 entries  12 entries  14 entries  16 entries
 ===============  ==========  ==========  ==========  ==========
 base             2.17-2.18   2.02-2.04   1.94-1.96   1.89-1.92
-with ECO 2       2.03-2.05   1.89-1.92   1.87-1.89   1.87-1.89
+with ECO 2       2.09-2.10   1.94-1.96   1.88-1.91   1.87-1.89
 ===============  ==========  ==========  ==========  ==========
 
 Ten entries, sized from the hit latency alone, miss the 2.0 cycles a quad
@@ -647,18 +647,180 @@ The 6-cycle latency leaves no spare stage. Any stage that cannot close in
 one cycle must be split by moving work to the front end, which has no
 latency limit, never by adding a stage between issue and the filter port.
 
-14. ECO provisions
-==================
+14. Revision B
+==============
 
-ECO 1 adds the collapse guard to ``txu_lod``: a collapse is taken only
-when ``max(len_x, len_y) <= 2 * min(len_x, len_y)``. ECO 2 adds a 3-bit
-saturating age counter to the scheduler's select loop that forces the
-oldest window's head group to lookup 0 after four waiting cycles. The base
-keeps both derivative lengths registered and closes the select loop with at
-least 10% of the period to spare. The layout flow repairs the loop's
-registers against a 130 ps reserve up to global routing, and the loop has
-+119.3 ps at SS in the partition's sign-off timing (run record of the
-partition's routing, commit 494588d).
+Revision A is the RTL frozen in section 15. Revision B carries ECO 1 and
+ECO 2, which are applied as functional ECOs to the routed database of
+``txu_front``. ECO 1 changes ``txu_lod`` and ECO 2 changes ``txu_sched``,
+and no other unit or port changes. The base keeps both derivative lengths
+registered and closes the select loop with at least 10% of the period to
+spare. The layout flow repairs the loop's registers against a 130 ps
+reserve up to global routing, and the loop has +136.1 ps at SS in the
+partition's sign-off timing (plan review findings, section 1.1).
+
+14.1 ECO 1, collapse guard
+--------------------------
+
+A quad collapses only when its footprint is close to square. The guard
+compares the two derivative lengths of section 3.3::
+
+   guard = max(len_x, len_y) <= 2 * min(len_x, len_y)
+
+``len_x`` is taken between pixels 0 and 1 and ``len_y`` between pixels 0
+and 2, so the guard compares the two screen axes of the quad. Each length is
+already the larger of its ``s`` and ``t`` differences, and the texture axes
+are not compared with each other. The lengths are the values registered
+beside the collapse decision (``stage4_length_x`` and ``stage4_length_y``),
+which are those of section 3.3 before bias, bounds and the descriptor clamp.
+Each is unsigned, 24 bits wide with 8 fraction bits, and at most
+``2^24 - 1``. Twice the smaller length is formed in 25 bits, so the compare
+is exact and nothing saturates. The guard is equivalent to
+``len_x <= 2*len_y`` and ``len_y <= 2*len_x`` together.
+
+In revision B the collapse table of section 3.4 reads as given in the
+following table, in which the first matching row applies.
+
+=========================================  =====================  ====================
+Condition                                  Levels and weights     Beats
+=========================================  =====================  ====================
+``f = 0``                                  ``L`` at 16            1
+``guard`` and ``f <= d``                   ``L`` at 16            1
+``guard`` and ``f >= 16 - d``              ``L+1`` at 16          1
+otherwise                                  ``L`` at ``16 - f``,   2 (fine first)
+                                           ``L+1`` at ``f``
+=========================================  =====================  ====================
+
+A quad with ``f = 0`` gives one beat whatever the guard. A quad that fails
+the guard with ``f`` not 0 is sampled at both levels even where ``f`` lies
+within ``d`` of a level, with the weights of the last row. The guard reads
+only the lengths, so a fraction that the bias or the bounds set is guarded
+by the same lengths, and with ``d = 0`` the guard changes nothing.
+
+The guard's outcome at the edges of its range is given in the following
+table, with lengths in units of 1/256 texel.
+
+===================  ===================  =======  ========================================
+``len_x``            ``len_y``            Guard    Note
+===================  ===================  =======  ========================================
+0                    0                    pass     0 <= 0, as for equal pixels (``rho = 0``)
+0                    1 or more            fail     one axis zero, the other not
+1 or more            0                    fail     one axis zero, the other not
+``n``                ``n``                pass     equal lengths
+``n``                ``2n``               pass     ratio of exactly 2, either axis larger
+``n``                ``2n + 1``           fail     ratio above 2 by one LSB
+``2^24 - 1``         ``2^23``             pass     largest lengths, 25-bit compare
+===================  ===================  =======  ========================================
+
+14.2 ECO 2, age override
+------------------------
+
+ECO 2 bounds the wait of section 5.2. A 3-bit counter ``age`` follows the
+head group ``a1`` of window A, the oldest eligible window with pending
+fetches. A cycle is a waiting cycle when A exists (so issue is not held)
+and ``a1`` still has pending fetches at the end of the cycle. That is the
+case when B takes lookup 0 and ``a1`` takes no lookup, or takes lookup 1
+and leaves fetches pending because of banks or the 8-lane limit. The
+counter is updated at every clock edge as given in the following table, in
+which the first matching row applies.
+
+=======================================  =========================================
+Cycle                                    ``age`` at the next edge
+=======================================  =========================================
+core reset                               0
+issue held (sections 7.2 and 7.3)        unchanged
+waiting cycle                            ``age + 1``, held at 7
+any other cycle                          0
+=======================================  =========================================
+
+The counter therefore restarts in the cycle in which ``a1`` issues its last
+pending fetch, whether on lookup 0 or on lookup 1, and also when no window
+is ready. It never counts cycles of another group: when ``a1`` is done,
+the next head group of A, or the head group of the next oldest window,
+starts from 0.
+
+The override is bit 2 of the counter, a flip-flop. In a cycle in which it
+is set (``age`` of 4 or more), the first row of the select table of section
+5.2 applies whatever the sizes: ``a1`` takes lookup 0 and issues every
+pending fetch, and lookup 1 goes to ``a2``, else ``b1``. After four waiting
+cycles ``a1`` therefore takes lookup 0 in the fifth cycle in which it is
+ready, and the counter restarts. The counter reaches 4 at most, and the
+saturation at 7 is kept only as a bound on the state.
+
+Issue hold stops the count. While issue is held no window is a
+candidate, the counter keeps its value, and an override that was set stays
+set, so ``a1`` takes lookup 0 in the first cycle after the hold. A held
+cycle is neither a waiting cycle nor a restart.
+
+The override does not change eligibility or the order of entry allocation
+(section 5.1). The output-queue deadlock rule of the second review (case S1)
+therefore holds unchanged: a window issues only while it holds an entry,
+and entries are allocated in beat order. The override only ever gives
+lookup 0 to the oldest window, which holds the entry of the oldest beat
+that is still waiting for fetches, so it cannot keep a younger beat from
+an entry that it needs. In revision A the wait of ``a1`` ends at the latest
+when the output queue is full. In revision B it lasts at most four cycles
+in which ``a1`` is ready.
+
+The override gates the size compare (``smaller``), which is formed from the
+head sizes in registers beside the window order, and not the compare's
+result. It therefore adds no gate on the path from the slot state through
+the window order to ``b_wins`` and the next loop state.
+
+14.3 Implementation
+-------------------
+
+Both ECOs are kept as patches of revision A's RTL, ECO 1 on ``txu_lod``
+and ECO 2 on ``txu_sched``, in ``eco/``. ``make rev-b`` copies the RTL and
+applies both in order without fuzz (``make rev-a1`` applies ECO 1 alone),
+and the testbench runs revision B with ``+revision=b``, which makes its
+reference apply the guard.
+
+The following table gives the cells of each change. The counts come from
+synthesis of the partition at SS with the flow's settings, revision A from
+the unchanged RTL and the changed unit from revision B. The same ``txu_lod``
+gave 6,929 cells in a synthesis of revision A with ECO 1 alone, so the
+guard costs 69 to 99 cells by synthesis, against the ECO budget of about 60
+gates.
+
+=====  =============  ==========  ==========  =====  ===========
+ECO    Unit           Cells, A    Cells, B    Added  Added flops
+=====  =============  ==========  ==========  =====  ===========
+1      ``txu_lod``    6,830       6,899       69     0
+2      ``txu_sched``  18,142      18,219      77     3
+=====  =============  ==========  ==========  =====  ===========
+
+Before the cache invalidation was added, the partition had 48,098 cells
+(10,938 registers) in revision A and 48,232 (10,941 registers) in revision
+B. The difference of 134 cells includes the
+restructuring of other units from one synthesis to the next.
+
+The select loop is timed on the synthesized netlists at SS with ideal
+clocks and no wires. Its worst path has 132.1 ps of slack in revision A and
+133.4 ps in revision B, so ECO 2 costs the loop nothing. The worst path from
+the override flip-flop has 257.9 ps and the counter's input 252.3 ps, both
+outside the loop's critical paths. The guard of ECO 1 lies outside the loop
+in stage 5 of ``txu_lod``, whose worst output path falls from 616.4 ps to
+171.8 ps of slack, because synthesis builds the two compares as slow
+ripple chains where the slack allows.
+
+The throughput of revision B is given in the following table (4,000 quads,
+16 taps, 16 output entries).
+
+=========================  ============  ============
+Source                     Revision A    Revision B
+=========================  ============  ============
+cycle model, seed 1        1.915         1.889
+cycle model, seed 2        1.889         1.865
+cycle model, peak          1.003         1.003
+testbench, ``workload``    1.921         1.895
+=========================  ============  ============
+
+The sustained workload is isotropic, so ECO 1 does not change its beats and
+the gain is ECO 2's alone. Both revisions meet 2.0 cycles a quad. In the
+cycle model's case of review finding S1 (groups 2, 2, 1 and 1 ahead of 40
+windows of 3 and 3), revision B completes in 58 cycles against 69, and no
+group waits more than four cycles.
 
 15. RTL freeze
 ==============
@@ -679,10 +841,15 @@ cache invalidation          second design review, case S5: cached texels could n
                             STATUS.INVALIDATING and the partition pair
                             ``inval_request`` and ``inval_done`` (interface
                             specification, sections 3.2 and 5)
+<<<<<<< HEAD
 STATUS.BUSY                 found while the invalidation was added: the scheduler's
                             busy flag is registered, so BUSY read 0 for the cycle
                             in which a window passed from the merger into an empty
                             scheduler. BUSY now also holds for the cycle after the
                             unit's busy terms fall, and the invalidation's request
                             waits for two drained cycles in a row
+=======
+collapse guard, age         revision B carries ECO 1 and ECO 2 (section 14). Both are
+override                    kept as patches, and the RTL itself stays revision A
+>>>>>>> eco-rtl
 ==========================  ==========================================================
