@@ -841,15 +841,12 @@ cache invalidation          second design review, case S5: cached texels could n
                             STATUS.INVALIDATING and the partition pair
                             ``inval_request`` and ``inval_done`` (interface
                             specification, sections 3.2 and 5)
-<<<<<<< HEAD
 STATUS.BUSY                 found while the invalidation was added: the scheduler's
                             busy flag is registered, so BUSY read 0 for the cycle
                             in which a window passed from the merger into an empty
                             scheduler. BUSY now also holds for the cycle after the
                             unit's busy terms fall, and the invalidation's request
                             waits for two drained cycles in a row
-=======
 collapse guard, age         revision B carries ECO 1 and ECO 2 (section 14). Both are
 override                    kept as patches, and the RTL itself stays revision A
->>>>>>> eco-rtl
 ==========================  ==========================================================
