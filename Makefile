@@ -99,12 +99,13 @@ OUTLINE     := $(BUILD)/outline/outline.mk
 TOP_GOALS   := all place-top synth-top images doc/images/bayfield_txu.png
 OUTLINE_TOP := $(if $(filter $(TOP_GOALS),$(or $(MAKECMDGOALS),all)),$(TOP_NETLIST),$(wildcard $(TOP_NETLIST)))
 
-$(eval $(call stamp,$(BUILD)/outline/inputs.sha,$(OUTLINE_TOP),\
+$(eval $(call stamp,$(BUILD)/outline/inputs.sha,$(OUTLINE_TOP) $(PARTITION_UTILIZATION),\
   $(FRONT_NETLIST) $(OUTLINE_TOP) flow/outline.py,$(FRONT_NETLIST) $(OUTLINE_TOP)))
 
 $(OUTLINE): $(BUILD)/outline/inputs.sha $(FRONT_NETLIST)
 	python3 flow/outline.py $(@D) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --front $(FRONT_NETLIST) $(if $(OUTLINE_TOP),--top $(OUTLINE_TOP))
+	  --front $(FRONT_NETLIST) $(if $(OUTLINE_TOP),--top $(OUTLINE_TOP)) \
+	  $(if $(PARTITION_UTILIZATION),--partition-utilization $(PARTITION_UTILIZATION))
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -311,13 +312,20 @@ equiv-top: EQUIV_GOLDEN_X     = dont_care
 # ----------------------------------------------------------------------------
 IMAGE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 
-images: doc/images/txu_front.png doc/images/bayfield_txu.png
+images: doc/images/txu_front.png doc/images/bayfield_txu.png doc/images/bayfield_txu_units.png
 
 doc/images/txu_front.png: $(BUILD)/txu_front/check/check.txt flow/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS)' \
 	  IMAGE_DEF=$(BUILD)/txu_front/check/txu_front.def IMAGE=$(PROJECT)/$@ \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/txu_front/check/image.log 2>&1
+
+# Placement of both levels, cells coloured by unit and wires hidden
+doc/images/bayfield_txu_units.png: $(BUILD)/bayfield_txu/check/check.txt $(BUILD)/txu_front/check/check.txt scripts/unit_map.py
+	mkdir -p $(@D)
+	python3 scripts/unit_map.py $@ --def $(BUILD)/bayfield_txu/check/bayfield_txu.def \
+	  --inner u_front=$(BUILD)/txu_front/check/txu_front.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/txu_front.lef > $(BUILD)/bayfield_txu/check/units.txt
 
 doc/images/bayfield_txu.png: $(TOP_FINAL)/final.def flow/image.tcl
 	mkdir -p $(@D)
