@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--macros", nargs="+", default=["fakeram_256x64", "fakeram7_128x64"])
     parser.add_argument("--front", required=True)
     parser.add_argument("--top")
+    parser.add_argument("--partition-utilization", type=float, default=PARTITION_UTILIZATION)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -91,7 +92,7 @@ def main():
     # its own cells need at its own utilization. The top's SRAM channels take
     # the space that this saves.
     part_height = up(height - 2 * PARTITION_GAP, 2 * ROW)
-    part_width = up(front_area / PARTITION_UTILIZATION / part_height, 4 * SITE)
+    part_width = up(front_area / args.partition_utilization / part_height, 4 * SITE)
 
     rows = [
         ("front_cells", front_cells), ("front_area", front_area),

@@ -31,6 +31,11 @@ export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(TOP_CORE_URX) $(TOP_CORE_URY)
 
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/floorplan.tcl
 export IO_CONSTRAINTS      = $(PROJECT)/flow/bayfield_txu/pins.tcl
+
+# The 643 filter pins on M4 alone crowded M4 at the output queue's output
+# registers: pins alternate between two layers on each edge.
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/bayfield_txu/macros.tcl
 export PDN_TCL             = $(PROJECT)/flow/bayfield_txu/pdn.tcl
 export OUTLINE_TCL         = $(BUILD)/outline/outline.tcl
@@ -45,11 +50,16 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export SCAN_CHAINS       = clk:0-14 axi_clk:15-15
 export SCAN_LEADS        = u_front:0-7
 export SCAN_LEAD_LENGTHS = $(BUILD)/txu_front/place/results/asap7/txu_front/base/scan_chains.txt
 export SCAN_EXCLUDE  = u_core_reset.* u_axi_reset.*
 
-# Spares beside the output queue and the miss table
-export SPARE_CLUSTERS = outq:u_outq* miss:u_miss*
+# Spares beside the miss table and the fill control, clear of the output
+# queue, which is the densest part of the channel
+export SPARE_CLUSTERS = miss:u_miss* fill:u_fill*
+
+# The output queue packs the east end of the channel, whose M4 overflowed
+# at global route with no padding: two sites each side spread it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2

@@ -31,7 +31,11 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.70
+# The merger's compares and the scheduler's select loop overflowed global
+# routing at 0.70 and no padding (51 edges, at 60% of the core). Drawn at
+# 54% with a lower density and one site each side, they leave one or two.
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export SCAN_CHAINS   = clk:0-7
 
 # Spares beside the LOD unit and the scheduler's select loop

@@ -1,0 +1,76 @@
+..
+   ============================================================================
+   congestion.rst : global-route overflow of both levels
+   ============================================================================
+
+=====================================
+Run: global-route overflow, both levels
+=====================================
+
+1. Problem
+==========
+
+The frozen layouts (commit d1de01f) ended global routing with 51 gcell
+edges over capacity in the partition and 32 at the top, each at most one
+or two tracks over, and were detail-routed without a violation. With the
+cache invalidation, the balanced scan chains and the spare gates added,
+the same settings gave 86 in the partition and 94 at the top.
+
+2. Hot spots
+============
+
+The global router's congestion reports name the nets on each edge over
+capacity. In the partition they were the merger's compare nets and the
+scheduler's select logic (around x = 40 um, y = 80 to 150 um), both placed
+at the flow's density of 0.70, which packs them well above the partition's
+average. At the top they were the output queue's nets and ``filter_data``
+at the east end of the channel (x = 240 to 320 um, y = 60 to 120 um). The
+643 filter pins stood on M4 alone, the platform's only layer for pins on
+an east or west edge, so the last horizontal stretch of every filter net
+competed for M4 with the output queue's own wiring.
+
+3. Runs
+=======
+
+Each run went to global routing on the RTL of commit eeafc4f. The
+following table gives the edges over capacity after the first global route
+and after the last incremental route (after timing repair), with the setup
+slack at SS and the select loop's slack against its 130 ps reserve, both
+on global routes. Slack is in ps.
+
+=========  ===================================================  =====  =====  ======  =======
+Level      Settings                                             First  Last   Setup   Loop
+=========  ===================================================  =====  =====  ======  =======
+partition  54% of the core, density 0.70                        86     .      +14.7   115.0
+partition  54%, density 0.60                                    13     7      +24.7   129.2
+partition  54%, density 0.60, one site of padding               6      2      +27.1   124.5
+partition  54%, density 0.60, two sites                         11     4      +16.4   112.5
+partition  54%, density 0.60, one site, two on the scheduler    2      1      +14.1   116.8
+partition  50%, density 0.60, one site                          2      2      +12.1   113.9
+top        density 0.55, pins on M4 and M5                      94     .      +36.5   .
+top        density 0.55, one site                               69     57     .       .
+top        density 0.50, one site, spares off the output queue  37     35     +66.4   .
+top        density 0.50, two sites                              31     27     +61.7   .
+top        density 0.50, two sites, pins on two layers an edge  5      4      +68.6   .
+top        density 0.50, three sites, pins on two layers        39     35     +51.1   .
+=========  ===================================================  =====  =====  ======  =======
+
+The partition is drawn at 54% of its core (73.22 um wide in place of
+65.88), placed at a density of 0.60 with one site of padding, which gave
+the fewest edges with the best slack. The top places at 0.50 with two
+sites of padding, its spare clusters stand beside the miss table and the
+fill control rather than in the output queue, and the pins of each edge
+alternate between two layers (M4 and M6 on the east and west, M5 and M7 on
+the north and south).
+
+4. What remains
+===============
+
+The partition keeps 2 edges, each one track over, where the scheduler's
+select logic meets the merger's outputs (x = 40 um, y = 151 um, vertical),
+and the top keeps 4, each one track over, in the output queue (x = 288 to
+294 um, y = 66 to 68 um, horizontal). Padding the scheduler alone, a wider
+partition and more padding at the top each moved the count by one or two
+edges or made it worse, and cost slack. These edges are listed as open in
+``signoff/pending`` with their figures. Detailed routing of these layouts
+is recorded in the layout record of the closing runs.
