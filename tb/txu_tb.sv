@@ -362,6 +362,7 @@ module txu_tb;
   task automatic finish_run();
     int total;
     repeat (4) @(posedge clk);
+    report_hit_latency();
     total = errors + l1.errors + axi.errors;
     $display("summary: test %s, %0d quads, %0d beats, %0d misses, %0d fills, %0d cycles",
              test_name, quads_accepted, beats_seen, l1.requests, l1.fills, cycle);
@@ -2026,6 +2027,8 @@ module txu_tb;
       fail($sformatf("%0d golden beats left over", golden_beats.size()));
     check_status(2'b00);
   endtask
+
+`include "txu_tb_latency.svh"
 
   // ==========================================================================
   // Run selection
