@@ -59,7 +59,8 @@
       "+test=peak",
       "+test=peak2",
       "+test=workload",
-      "+test=golden +seed=6"
+      "+test=golden +seed=6",
+      "+test=invalidate +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

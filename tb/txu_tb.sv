@@ -2029,6 +2029,7 @@ module txu_tb;
   endtask
 
 `include "txu_tb_latency.svh"
+`include "txu_tb_invalidate.svh"
 
   // ==========================================================================
   // Run selection
@@ -2054,6 +2055,7 @@ module txu_tb;
       "peak2":      test_peak2();
       "workload":   test_workload();
       "golden":     test_golden();
+      "invalidate": test_invalidate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)

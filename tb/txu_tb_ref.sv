@@ -62,8 +62,11 @@ package txu_tb_ref;
     // Memory image
     // ==========================================================================
 
+    // Software rewrites texture memory by changing the key
+    static logic [31:0] texel_key = '0;
+
     static function automatic logic [31:0] texel_of(logic [38:0] line, int word, int half);
-      return {line[27:0], 3'(word), 1'(half)};
+      return {line[27:0], 3'(word), 1'(half)} ^ texel_key;
     endfunction
 
     static function automatic logic [511:0] line_image(logic [38:0] line);
