@@ -26,7 +26,8 @@
     logic [31:0] status;
     read_status(status);
     if (status[INVALIDATING] !== 1'b1)
-      fail($sformatf("%s: STATUS reads %h, INVALIDATING expected 1", step, status));
+      fail($sformatf("%s: STATUS reads %h with %0d beats outstanding, INVALIDATING expected 1",
+                     step, status, expected.size()));
   endtask
 
   task automatic expect_idle_status(string step);
@@ -157,7 +158,12 @@
                      expected.size(), l1.outstanding.size()));
     drain("after the outstanding invalidation");
     lines_since(earlier, lines);
-    foreach (quads[i]) expect_misses(quads[i], lines, "quad after the outstanding invalidation");
+    earlier = l1.taken.size();
+    foreach (quads[i]) send(quads[i]);
+    drain("quads after the outstanding invalidation");
+    foreach (lines[i])
+      if (!requested_since(earlier, lines[i]))
+        fail($sformatf("line %h hit after the outstanding invalidation, expected a miss", lines[i]));
   endtask
 
   task automatic invalidate_core_reset();
@@ -220,8 +226,14 @@
 
     for (int i = 0; i < 200; i++) begin
       @(posedge clk);
-      if (i > 2 && quad_valid !== 1'b1) fail("held quad not offered during the drain");
-      if (quad_ready !== 1'b0) fail("quad_ready high during the drain");
+      if (quad_ready !== 1'b0) begin
+        fail($sformatf("quad_ready high during the drain, %0d beats outstanding", expected.size()));
+        break;
+      end
+      if (i > 2 && quad_valid !== 1'b1) begin
+        fail("held quad not offered during the drain");
+        break;
+      end
     end
     if (quads_accepted != accepted) fail("quad accepted during the drain");
     expect_invalidating("quad held");
