@@ -131,3 +131,140 @@ With the later bench of commit 1780240, the gate-level runs were made
 again on both levels' synthesized and final netlists (``signoff run
 signoff/txu_front.toml --only gatesim`` and the same for the top), and all
 22 passed on each level.
+
+5. Hit latency
+==============
+
+The design specification fixes the hit latency at 6 cycles, from the edge
+that loads the issue register with a beat's last fetch to the edge that
+presents the beat on the filter port (hit pipeline section). Every run
+now measures it at the partition's allocation and issue ports
+(``dut.u_front``). These ports keep their names in the top's synthesized
+netlist, as the pins of the ``u_front`` instance in the final layout, and
+in the partition's own netlist, so the same probes serve every gate-level
+run. The bench samples the probes and the filter port at the same clock
+edge, so the count between two samples equals the count between the two
+loading edges.
+
+A beat is followed from the allocation of its output entry, and beats
+leave in allocation order. The terms of the check are defined in the
+following table, with I the cycle of the last fetch issued.
+
+======================  =====================================================================
+Term                    Definition
+======================  =====================================================================
+beat's entry            ``alloc_entry`` in the cycle in which ``alloc_valid`` opens the beat
+last fetch issued, I    the last cycle with ``issue_valid`` high and a lookup ``k`` with
+                        ``issue_lookup_valid[k]`` high whose ``issue_entry[4*k+3:4*k]``
+                        names the beat's entry
+hit beat                a beat with at least one issue, none of whose fetches missed. It is
+                        taken as such when no ``fill_valid`` was seen from 64 cycles before
+                        its first issue until the beat was taken
+head, filter_ready      the beat is the oldest not yet taken in cycle I + 6 (the previous
+                        beat was taken before it), and ``filter_ready`` is high in cycle I + 6
+latency                 the cycle in which the beat is taken, less I
+======================  =====================================================================
+
+A lookup that misses is parked until a fill is written and its replay has
+served it, so a beat that saw no fill cannot have missed. The 64 cycles
+ahead of the first issue cover a fill that was taken just before the issue
+and written after it, behind the other fill buffer entry and its replays.
+Beats outside the hit and head rules are not timed. Every timed beat must
+take exactly 6 cycles, or the run fails with ``$error``. A run that times
+at least one beat prints ``FIGURE bench_hit_latency_cycles`` with the
+longest latency seen, which the sign-off command records as
+``bench_bench_hit_latency_cycles``.
+
+The following table gives the timed beats of each run on the RTL with the
+cache invalidation merged (commit 63e6d4c), from the bench step of the
+sign-off command. The twelve runs took 10.6 s together.
+
+=========================  ============  =======
+Run                        Timed beats   Longest
+=========================  ============  =======
+directed                   616           6
+registers                  0             .
+random, seed 1             11            6
+random, seed 2             7             6
+random, seed 3             3             6
+reset_core, seed 4         1             6
+reset_axi, seed 5          0             .
+peak                       3,976         6
+peak2                      5,976         6
+workload                   563           6
+golden, seed 6             0             .
+invalidate, seed 7         4             6
+=========================  ============  =======
+
+Most beats of the workload run wait behind an older beat and are not
+timed. The runs with traffic from the random generator see fills nearly
+all the time, so few of their beats count.
+
+The check was seen to fail once. With the expected latency raised to 7 in
+a scratch copy of the bench, the directed run stopped at its first timed
+beat::
+
+  BENCH FAIL 1607.5 ns cycle 1607 directed: hit beat 90 left 6 cycles after its last issue, expected 7
+  %Error: txu_tb_latency.svh:63: Assertion failed in txu_tb.hit_beat_left: hit latency 6 cycles, expected 7
+
+The probes reach inside the design, which the design check of the
+sign-off command does not allow. ``signoff run --only design`` reports
+the five probe lines under ``bench/inside``, so that check fails on both
+levels while the probes stand. The gate-level runs were not repeated with
+the check. The probe names were only found in the netlists and the final
+DEF.
+
+6. Cache invalidation
+=====================
+
+The ``invalidate`` run (seed 7) checks CTRL.INVALIDATE and
+STATUS.INVALIDATING against the interface specification (cache
+invalidation and resets sections) from the top's ports alone. A change of
+texture memory is made by a key that is XORed into every texel of the L1
+model and of the reference, so both see the new memory at once. A line
+counts as cleared when a quad that hit on it before is answered by a new
+miss request for it. The run's cases are listed in the following table.
+
+==============================  ==================================================================
+Case                            Checked
+==============================  ==================================================================
+new texels                      a warm line, memory changed, invalidated and polled to 0. The same
+                                quad misses on the line and returns the new texels
+misses outstanding              four cold quads with fills held, then ``filter_ready`` low for
+                                300 cycles. INVALIDATING stays 1 while beats remain, falls after
+                                ``filter_ready`` rises, and every line misses afterwards
+core reset                      a core reset while INVALIDATING is 1. STATUS reads 0 after it and
+                                a warm line misses
+AXI reset                       an AXI reset while the invalidation waits. INVALIDATING still 1,
+                                registers unchanged, the clear comes once (the refill then hits)
+quad during the drain           ``quad_ready`` stays low for 200 cycles with a quad offered. The
+                                quad is taken after the older beats and misses
+writes to CTRL                  a second write joins (one clear), a write of 0 neither starts
+                                nor stops one, strobe 0 low writes nothing, COLLAPSE is written
+                                with bit 4 and bit 4 reads 0
+==============================  ==================================================================
+
+The run takes about 0.2 s. On the RTL with the invalidation merged
+(commit 63e6d4c, bench of commit 4c6417f) it fails with 7 errors, and
+stays in the bench as a listed miss. Every failure has one cause. When the
+only beat left in the unit stands at the filter port with ``filter_ready``
+low, the clear is made and INVALIDATING falls at once, and STATUS reads 0
+although the beat is not taken::
+
+  before the core reset: STATUS reads 00000000 with 1 beats outstanding, INVALIDATING expected 1
+  after the AXI reset: STATUS reads 00000000 with 1 beats outstanding, INVALIDATING expected 1
+  quad_ready high during the drain, 1 beats outstanding
+  held quad accepted with 1 earlier beats still in the unit
+  second write of INVALIDATE: STATUS reads 00000000 with 1 beats outstanding, INVALIDATING expected 1
+  write of 0 while one waits: STATUS reads 00000000 with 1 beats outstanding, INVALIDATING expected 1
+
+The cache invalidation section requires the drain to wait while
+``filter_ready`` is low. The partition's handshake in the partition ports
+section lets the partition raise ``inval_request`` once every output entry
+is freed, and an entry is freed when its beat is loaded into the output
+register (output queue section), so the clear must also wait for the
+output register to empty. STATUS.BUSY reads 0 in the same state. The held
+beat is taken with the correct texels once ``filter_ready`` rises. The
+cases with several beats outstanding, the memory change, the core reset
+and the CTRL writes pass. An AXI reset that cuts the CTRL write itself is
+not exercised.
