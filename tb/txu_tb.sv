@@ -363,6 +363,7 @@ module txu_tb;
   task automatic finish_run();
     int total;
     repeat (4) @(posedge clk);
+    report_hit_latency();
     total = errors + l1.errors + axi.errors;
     $display("summary: test %s, %0d quads, %0d beats, %0d misses, %0d fills, %0d cycles",
              test_name, quads_accepted, beats_seen, l1.requests, l1.fills, cycle);
@@ -2028,6 +2029,9 @@ module txu_tb;
     check_status(3'b000);
   endtask
 
+`include "txu_tb_latency.svh"
+`include "txu_tb_invalidate.svh"
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2052,6 +2056,7 @@ module txu_tb;
       "peak2":      test_peak2();
       "workload":   test_workload();
       "golden":     test_golden();
+      "invalidate": test_invalidate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)
