@@ -148,5 +148,7 @@ state of the design.
    * - S5
      - major
      - Cached texels cannot be invalidated without a core reset.
-     - Open: an invalidate control with a drain rule between the levels is not in this revision.
+     - Fixed after the freeze: CTRL.INVALIDATE drains the unit and clears every valid bit, with
+       STATUS.INVALIDATING and a four-phase pair across the partition boundary (interface
+       specification, cache invalidation). Covered by the testbench's ``invalidate`` run.
      - Not built yet.

@@ -124,7 +124,8 @@ Address        Name             Type  Fields
 =============  ===============  ====  =====================================================
 0x000          CTRL             RW    [3:0] COLLAPSE, distance in sixteenths of a level
                                       [4] INVALIDATE, write 1 to invalidate the cache, reads 0
-0x004          STATUS           RO    [0] BUSY, a quad or beat is in the unit
+0x004          STATUS           RO    [0] BUSY, a quad or beat is in the unit ahead of the
+                                      output register
                                       [1] COMMIT, a descriptor commit is waiting
                                       [2] INVALIDATING, a cache invalidation is waiting
 0x100 + 16n    DESC_BASE_LO n   RW    [31:0] line address bits 31:0 of level 0
@@ -162,7 +163,7 @@ A write of 1 to CTRL.INVALIDATE (strobe 0 high) sets STATUS.INVALIDATING
 and stops new quads at ``quad_ready``. Quads already accepted finish. Their
 misses are requested and filled, and their beats are taken at the filter
 port as usual, so the drain waits as long as ``filter_ready`` is low. Once
-no quad or beat remains in the unit (STATUS.BUSY would read 0), and no
+no quad or beat remains in the unit, the last beat included, and no
 lookup, miss, fill or replay is in progress, the valid bit of every way of
 every set is cleared in one cycle. STATUS.INVALIDATING then returns to 0,
 and ``quad_ready`` may rise in the following cycle. A quad offered during
@@ -266,9 +267,11 @@ The invalidation uses a four-phase handshake on ``inval_request`` and
 other. The partition raises ``inval_request`` when an invalidation is
 waiting, the partition is empty and every output entry has been freed,
 and ``inval_done`` is low. The top registers it, and at the first edge at
-which the registered request is high, ``inval_done`` is low and no lookup,
-miss, fill or replay is in progress, it clears the valid bits and raises
-``inval_done``. The partition registers ``inval_done``, and at the edge
+which the registered request is high, ``inval_done`` is low, no lookup,
+miss, fill or replay is in progress and ``filter_valid`` is low, it clears
+the valid bits and raises ``inval_done``. An entry is freed when its beat
+loads the output register, so the last condition keeps the clear behind
+the last beat. The partition registers ``inval_done``, and at the edge
 after it has seen it high it clears STATUS.INVALIDATING, lowers
 ``inval_request`` and releases ``quad_ready``. The top lowers
 ``inval_done`` once the registered request is low. A clear therefore

@@ -415,11 +415,13 @@ module bayfield_txu (
 
   // The clear waits for the tag and bank pipeline, the miss table, the
   // replay buffer and the fill buffer to empty, so it never meets a lookup,
-  // a reservation or a fill write.
+  // a reservation or a fill write. The partition sees its entries freed as
+  // soon as the last beat loads the output register, so the clear also
+  // waits for that beat to be taken at the filter port.
   logic inval_request_q;
   logic cache_quiet;
 
-  assign cache_quiet = tags_idle && !(|s3_set_valid) && miss_empty && fill_empty;
+  assign cache_quiet = tags_idle && !(|s3_set_valid) && miss_empty && fill_empty && !filter_valid;
   assign cache_clear = inval_request_q && !inval_done && cache_quiet;
 
   always_ff @(posedge clk) begin
