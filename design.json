@@ -70,7 +70,8 @@
       "+test=peak",
       "+test=peak2",
       "+test=workload",
-      "+test=golden +seed=6"
+      "+test=golden +seed=6",
+      "+test=mutants"
     ]
   },
   "spec": "doc/specification.rst",

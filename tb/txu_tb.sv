@@ -2027,6 +2027,8 @@ module txu_tb;
     check_status(2'b00);
   endtask
 
+  `include "txu_tb_mutants.svh"
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2051,6 +2053,7 @@ module txu_tb;
       "peak2":      test_peak2();
       "workload":   test_workload();
       "golden":     test_golden();
+      "mutants":    test_mutants();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)
