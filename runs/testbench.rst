@@ -56,24 +56,38 @@ logic for each level, and each mutant changes one cell of the RTL as
 synthesis reads it, so a line inside a loop stands for many cells. The
 top's first whole sign-off run left three of its 30 mutants alive, and the
 partition's whole runs three of 50. New cases of the ``directed`` run
-(commits e3d05b6, ac55188, 21626ff and fbe268d) answer them. A mutant
-applied by hand was edited into a copy of the RTL, and the bench built
-against it. The following table gives each survivor and its state.
+(commits e3d05b6, ac55188, 21626ff and fbe268d) and the twelfth run,
+``mutants`` (commit 574aaa7), answer them. A mutant applied by hand was
+edited into a copy of the RTL, and the bench built against it. The
+following table gives each survivor and its state.
 
 ==========================================  =========  ================================================
 Mutant                                      Level      State
 ==========================================  =========  ================================================
 ``txu_fill.sv`` 58, wait term at 0          top        caught (fill latency of lone misses), also in CI
-``txu_sched.sv`` 312, bit 1 of the slot 6   top        not observable at the ports
-term of a next group's size
-``txu_outq.sv`` 124, bit 0 of               top        not observable at the ports
-``entry_written`` set on a leave
+``txu_sched.sv`` 312, bit 1 of the slot 6   top        survives, unchanged output in every run, no
+term of window slot 1's next-group size                complete proof
+at 0
+``txu_outq.sv`` 124, bit 0 of entry 7's     top        caught (slot 0 written last, ``mutants`` run)
+``entry_written`` at 1 outside allocation
 ``txu_sched.sv`` 404, ``window_b[0]`` at 0  txu_front  caught (window B in slot 0), also in CI
-``txu_sched.sv`` 56, bit 3 of the word      txu_front  caught by hand for every window (groups of
-overlap at 1 in ``self_rest``                          4, 4 and 4); the drawn cell survives in CI
+``txu_sched.sv`` 56, bit 3 of the word      txu_front  caught (groups of 4, 4 and 4 in window slot 3,
+overlap at 1 in ``self_rest`` of window                ``mutants`` run)
+slot 3
 ``txu_merge.sv`` 117, one term of           txu_front  caught by hand for the term of slots 6 and 1
 ``line_seen`` at 0                                     (random lone windows), and caught in CI
 ==========================================  =========  ================================================
+
+The sign-off command writes each level's mutants into one netlist behind a
+select input, with the names of the RTL removed, so the drawn cells were
+found by their connections in the netlists of the CI run of commit a4e9b4b.
+The next-group mutant's stuck bit lies in the OR chain that starts from
+bits 7 to 4 of the head register (``head_q[1]``), on the term whose fetch
+test reads leader bit 6. The output queue mutant is the multiplexer whose
+select is bit 7 of ``entry_leave`` and whose output feeds bits 127 to 112
+of ``entry_written``. The ``self_rest`` mutant adds to the count beside the
+total that reads ``head_count_q[3]``. Each was then edited into a copy of
+the RTL at that window, slot or entry alone.
 
 The fill mutant leaves the wait state after one cycle and enters it again
 from idle, so the tag read still waits for the hold. It only adds a cycle
@@ -83,24 +97,51 @@ edge that samples ``fill_valid``. With the mutant every lone miss fails::
 
   lone miss 0: beat 14 cycles after its fill, expected 13
 
-The scheduler's next-group mutant cannot change the size. ``next1_size`` is
-the OR of ``size_q`` over every fetch leader of the next group, and every
-fetched slot of a line holds that group's size. A group whose size has bit
-1 set (2, 3, 6 or 7 fetches) has at least two leaders in different slots,
-so the term of another slot restores the bit, and a lone fetch at slot 6
-has size 1. A copy of the RTL that computed the mutated sum beside the real
-one and printed any difference printed nothing in the eleven runs. That
-probe was not itself seen to fire on a forced difference. Applied to every
-slot, the mutant is caught by a case of 8 and 2 or 7 and 3 fetches (the
-bench reports a hang).
+The output queue mutant was misread before. The multiplexer lies below the
+allocation branch, so the stuck bit marks slot 0 of entry 7 as written in
+every cycle in which the entry is not being allocated, not only on a leave.
+From the second cycle after allocation slot 0 counts as written, and the
+beat can leave before its texel arrives. The earlier runs missed it because
+slot 0 nearly always shares its fetch or its line with another slot, so it
+is not the last slot written. The new case warms the three lines to the
+right of and below the last texel of 16 tiles, and then sends one quad for
+each tile with only pixel 0, placed on that texel. Slot 0 then misses while
+slots 1 to 3 hit, and the 16 quads pass through all 16 entries in turn. The
+case requires one request for each quad and a beat after the fill. With the
+mutant the seventh quad fails::
 
-The output queue mutant cannot be caught either. ``entry_written`` has one
-reader, the next state of ``entry_complete`` for an entry that is neither
-allocated nor leaving, where it is ANDed with ``entry_used``. The leave
-clears ``entry_used`` at the same edge, and only an allocation sets it
-again, which has priority over the leave and reloads ``entry_written`` with
-zero. The register never leaves the module. In simulation the mutated RTL
-gave the unmutated output in all eleven runs.
+  quad 23: beat differs from the reference: slot 0 w24 t0101414f seen w24 t0101415c
+  corner quad 6: beat at cycle 1000, before the fill of slot 0 at 1021
+
+The queue's own assertion that a written entry is in use fires first when
+the RTL assertions are built in. Sign-off removes assertions before it
+draws, so the mutant was also run on a copy without them, where the two
+lines above are the bench's own.
+
+The partition's ``self_rest`` mutant was caught by hand on every window at
+once, but the drawn cell is in window slot 3, and every lone window of the
+``directed`` run lands in slot 0. Windows take the lowest free slot, and an
+empty window frees its slot three cycles after admission. The new case
+sends the window of groups 4, 4 and 4 behind none, one and two empty
+windows, and for slot 3 behind a window of two issue cycles and two empty
+windows. Each beat must come one cycle later than that of a lone single
+group. With the mutant::
+
+  groups of 4, 4 and 4 in window slot 3: beat 22 cycles after acceptance, one group: 20
+
+The scheduler's next-group mutant still cannot change the size.
+``next1_size`` is the OR of ``size_q`` over every fetch leader of the next
+group, and every fetched slot of a line holds that group's size. A group
+whose size has bit 1 set (2, 3, 6 or 7 fetches) has at least two leaders in
+different slots, so the term of another slot restores the bit, and a lone
+fetch at slot 6 has size 1. Window slot 1 is read only after it has loaded
+a record at admission, because an unoccupied slot is never a candidate.
+With the mutant the ``mutants`` run passes, as did the eleven earlier runs.
+The argument rests on the merger and not on the scheduler, whose window
+ports take any sizes, so no proof at the scheduler's ports can hold. A
+proof at the partition's ports needs the merger's rules as invariants of
+its compare and rank registers (the stored line compares are transitive,
+and no two groups share a rank), and none was completed.
 
 The partition's three survivors cost cycles without corrupting data, so the
 new cases time lone windows from acceptance to beat against counts derived
@@ -124,10 +165,39 @@ With the new cases the ``directed`` run takes about 3.0 s, and the eleven
 runs take about 10.7 s together. In CI on a clean clone of commit a4e9b4b
 the partition caught 29 of its 30 mutants and 20 of 20 in control logic,
 and the top 28 of 30 and 20 of 20. The survivors were the scheduler's
-``self_rest`` cell above, for which the window of the drawn cell is not
-known, and the top's two mutants that cannot be observed.
+``self_rest`` cell of window slot 3 and the top's next-group and output
+queue mutants.
 
 With the later bench of commit 1780240, the gate-level runs were made
 again on both levels' synthesized and final netlists (``signoff run
 signoff/txu_front.toml --only gatesim`` and the same for the top), and all
 22 passed on each level.
+
+The ``mutants`` run is the twelfth entry of the bench runs of both
+levels. On commit 574aaa7, ``signoff run signoff/bayfield_txu.toml --only
+bench -j 4`` passed all 12 runs in 79 s, most of it spent building. The
+``mutants`` run takes 0.11 s and 1,832 cycles, and the twelve runs take
+10.5 s together. The mutated copies were built with Verilator as in
+section 1, with the three mutants behind run-time switches and the
+output queue's assertions removed, and the
+``mutants`` run gave the results in the following table.
+
+=================================  ======  ======  ====================================
+Copy of the RTL                    Result  Errors  Run time
+=================================  ======  ======  ====================================
+unchanged                          pass    0       0.09 s
+output queue, entry 7, slot 0      fail    2       0.09 s, first failure at cycle 1000
+``self_rest``, window slot 3       fail    1       0.09 s, failure at cycle 1817
+next-group size, window slot 1     pass    0       0.10 s
+=================================  ======  ======  ====================================
+
+``signoff run signoff/bayfield_txu.toml --only mutants -j 4`` on the same
+commit took 594 s. The top caught 29 of its 30 mutants (one more proved
+equivalent and one set aside by the sign-off command's rule for RAM pins)
+and 20 of 20 in control logic. The output queue mutant was caught by the
+``mutants`` run, and the only survivor is the next-group mutant::
+
+  survivor 20 (all): rtl/txu_sched.sv:312: bit 1 of 'next1_fetch[i][s] ? size_q[i][s] : 4'd0' stuck at 0
+
+The partition's mutants were not run through sign-off again, and neither
+were coverage and the gate-level runs with the new run.
