@@ -136,12 +136,20 @@ whose size has bit 1 set (2, 3, 6 or 7 fetches) has at least two leaders in
 different slots, so the term of another slot restores the bit, and a lone
 fetch at slot 6 has size 1. Window slot 1 is read only after it has loaded
 a record at admission, because an unoccupied slot is never a candidate.
-With the mutant the ``mutants`` run passes, as did the eleven earlier runs.
+With the mutant all twelve runs pass in the sign-off command's mutants
+check below.
 The argument rests on the merger and not on the scheduler, whose window
 ports take any sizes, so no proof at the scheduler's ports can hold. A
 proof at the partition's ports needs the merger's rules as invariants of
 its compare and rank registers (the stored line compares are transitive,
-and no two groups share a rank), and none was completed.
+and no two groups share a rank), and none was completed. A sequential
+equivalence check of the partition with the mutant against the partition
+RTL, both from reset, found no relation between the registers and no
+differing run before its search budget ran out after 1,124 s, so it gave
+no answer. The same check on the ``self_rest`` mutant of window slot 3,
+which the bench shows to change the outputs, gave no answer after 552 s
+either, so the check cannot tell the two apart at this depth and was not
+kept.
 
 The partition's three survivors cost cycles without corrupting data, so the
 new cases time lone windows from acceptance to beat against counts derived
