@@ -71,7 +71,8 @@
       "+test=peak2",
       "+test=workload",
       "+test=golden +seed=6",
-      "+test=invalidate +seed=7"
+      "+test=invalidate +seed=7",
+      "+test=mutants"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2029,8 +2029,9 @@ module txu_tb;
     check_status(3'b000);
   endtask
 
-`include "txu_tb_latency.svh"
-`include "txu_tb_invalidate.svh"
+  `include "txu_tb_latency.svh"
+  `include "txu_tb_invalidate.svh"
+  `include "txu_tb_mutants.svh"
 
   // ==========================================================================
   // Run selection
@@ -2057,6 +2058,7 @@ module txu_tb;
       "workload":   test_workload();
       "golden":     test_golden();
       "invalidate": test_invalidate();
+      "mutants":    test_mutants();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)
