@@ -629,13 +629,19 @@ cell area of both levels and the SRAMs, a core of width ``2H`` and height
    die        = core plus 2.16 um on each side = 386.64 x 195.48 um
    die area   = 75,580 um2
 
-The partition is placed at 60% of its own core, because it holds no macros
-and the SRAM pin channels east of it need the width. Its outline is
-65.88 x 180.36 um (core 63.72 x 178.20 um inside a margin of 1.08 um), at
-59.9% of its core, 5.4 um inside the top's core at both ends. These figures
-are those of the frozen RTL (section 15): ``flow/outline.py`` derives them
-from the synthesis of commit d1de01f (48,098 cells in the partition and
-69,062 in the top without it).
+The die is fixed at these figures, which ``flow/outline.py`` derived from
+the synthesis of the frozen RTL (commit d1de01f, 48,098 cells in the
+partition and 69,062 in the top without it). Only the partition's outline
+follows later synthesis. The partition holds no macros and is drawn at 54%
+of its own core, because at 60% its merger and scheduler overflowed global
+routing. For the RTL of revision A (48,080 cells) its outline is 73.224 x
+180.36 um, with a core inside a margin of 1.08 um, 5.4 um inside the top's
+core at both ends. The SRAM pin channels are then 23.54 um wide.
+
+The top's supply mesh is M8 and M9 at 2 um and a 10 um pitch a net. Bumps
+of 24 um stand on a 40 um square pitch, 10 columns by 5 rows centred on
+the die, checkered VDD and VSS, so that the outer rows lie over the SRAM
+rows.
 
 Signals route on M1 to M7. M8 and M9 carry power only. The partition's
 grid ends on M7 and the top joins it from M8.
