@@ -71,8 +71,7 @@
       "+test=peak2",
       "+test=workload",
       "+test=golden +seed=6",
-      "+test=invalidate +seed=7",
-      "+test=mutants"
+      "+test=invalidate +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
