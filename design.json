@@ -54,7 +54,9 @@
       "tb/txu_tb_axi.sv",
       "tb/txu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -70,7 +72,8 @@
       "+test=peak",
       "+test=peak2",
       "+test=workload",
-      "+test=golden +seed=6"
+      "+test=golden +seed=6",
+      "+test=eco"
     ]
   },
   "spec": "doc/specification.rst",

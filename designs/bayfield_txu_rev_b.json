@@ -54,7 +54,9 @@
       "tb/txu_tb_axi.sv",
       "tb/txu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -70,7 +72,8 @@
       "+test=peak +revision=b",
       "+test=peak2 +revision=b",
       "+test=workload +revision=b",
-      "+test=golden +seed=6 +revision=b"
+      "+test=golden +seed=6 +revision=b",
+      "+test=eco +revision=b"
     ]
   },
   "spec": "doc/specification.rst",

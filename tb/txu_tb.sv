@@ -2028,6 +2028,8 @@ module txu_tb;
     check_status(3'b000);
   endtask
 
+  `include "txu_tb_eco.svh"
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2052,6 +2054,7 @@ module txu_tb;
       "peak2":      test_peak2();
       "workload":   test_workload();
       "golden":     test_golden();
+      "eco":        test_eco();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)
