@@ -269,9 +269,9 @@
     eco_request_cycle.delete();
   endtask
 
-  // Waits of heads 1 and 3 against the lone window, checked on revision B
-  // With a cold fourth group, head 4 is timed from the request of head 3,
-  // which takes lookup 1 beside head 2 when head 4 becomes the head.
+  // Waits against the lone window, bounded on revision B. With a cold fourth
+  // group, head 4 is timed from the request of group 3, which takes lookup 1
+  // beside the head before it.
   task automatic head_waits(string name, int t, int u, logic [287:0] older[$],
                             logic [287:0] younger[$], longint alone[2],
                             output int wait_first, output int wait_third,
@@ -305,7 +305,9 @@
     plateau = -1;
     set_traffic(100, 100, 100, 1, 1);
 
-    // Windows of 3 and 3, and a pool of warm windows in sets of their own
+    // Windows of 3 and 3, and a pool of warm windows. Each set holds at most
+    // three of their lines, because an evicted younger line misses, parks and
+    // can fill the miss table, and a cold head then sends no request.
     for (int i = 0; i < 20; i++) threes.push_back(groups_33(1, 5 + 2 * i, 40, 6 + 2 * i, 40));
     for (int c = 45; c < 53; c += 2) begin
       pool.push_back(groups_33(1, c, 44, c + 1, 44));
