@@ -298,8 +298,8 @@
   endtask
 
   task automatic override_cases();
-    logic [287:0] none[$], threes[$], pool[$], younger[$], blocker[$];
-    longint       alone[2], behind[2], first, third, fourth, filled;
+    logic [287:0] none[$], threes[$], pool[$], wide[$], older[$], younger[$], blocker[$];
+    longint       alone[2], behind[2], base[2], first, third, fourth, filled;
     int           wait_first, wait_third, wait_fourth, start, held_waits[14], plateau;
     $display("case: age override");
     plateau = -1;
@@ -315,9 +315,10 @@
       pool.push_back(groups_73(1, c, 46));
     end
     for (int c = 53; c < 57; c++) begin
-      pool.push_back(group_6(1, c, 48));
-      pool.push_back(tile_quad(1, c, 49));
+      wide.push_back(group_6(1, c, 48));
+      wide.push_back(tile_quad(1, c, 49));
     end
+    pool = {pool, wide};
     blocker.push_back(groups_4444(1, 53, 47, 4'hF));
     warm_younger(threes);
     warm_younger(pool);
@@ -377,15 +378,40 @@
     if (revision_b() && plateau < 0)
       fail("no four fill cycles in a row gave head 3 the same wait above four cycles");
 
-    // Random younger windows, with gaps and output stalls
-    for (int round = 0; round < 24; round++) begin
+    // Random younger windows, with gaps and output stalls. In every other
+    // round up to three older windows move the timed window to another
+    // scheduler slot, and it is then measured against a run without the
+    // younger windows. There the older windows have heads of 4 or more and
+    // the younger ones heads of 3, so no older head waits and delays the
+    // timed window. Quads are offered every cycle in those rounds, so that
+    // the older windows arrive as they did without the younger ones. Head 3
+    // then loses every compare, so it must wait exactly four cycles.
+    for (int round = 0; round < 32; round++) begin
+      int t, u;
+      t = 66 + 2 * (round % 28);
+      u = 10 + 2 * (round / 28);
+      older.delete();
       younger.delete();
-      for (int i = pick(8, 24); i > 0; i--) younger.push_back(pool[pick(0, pool.size() - 1)]);
-      set_traffic(pick(40, 100), pick(30, 100), 100, 1, 1);
-      head_waits($sformatf("random round %0d", round), 66 + 2 * (round % 28), 10 + 2 * (round / 28),
-                 none, younger, alone, wait_first, wait_third, 1'b0, wait_fourth);
-      $display("override: random round %0d, heads 1 and 3 waited %0d and %0d cycles", round,
-               wait_first, wait_third);
+      if (round % 2 == 1) begin
+        for (int i = pick(1, 3); i > 0; i--)
+          older.push_back((i == 1 && chance(50)) ? blocker[0] : wide[pick(0, wide.size() - 1)]);
+        for (int i = pick(8, 24); i > 0; i--) younger.push_back(threes[pick(0, threes.size() - 1)]);
+      end else begin
+        for (int i = pick(8, 24); i > 0; i--) younger.push_back(pool[pick(0, pool.size() - 1)]);
+      end
+      set_traffic((older.size() > 0) ? 100 : pick(40, 100), pick(30, 100), 100, 1, 1);
+      base = alone;
+      if (older.size() > 0) begin
+        warm_heads(t, u + 40);
+        head_requests(t, u + 40, older, none, base[0], base[1], -1, filled, 1'b0, fourth);
+      end
+      head_waits($sformatf("random round %0d", round), t, u, older, younger, base, wait_first,
+                 wait_third, 1'b0, wait_fourth);
+      $display("override: random round %0d, %0d older windows, heads 1 and 3 waited %0d and %0d cycles",
+               round, older.size(), wait_first, wait_third);
+      if (older.size() > 0 && (revision_b() ? wait_third != HEAD_WAIT_BOUND : wait_third <= HEAD_WAIT_BOUND))
+        fail($sformatf("random round %0d: head 3 waited %0d cycles behind %0d older windows", round,
+                       wait_third, older.size()));
     end
     set_traffic(100, 100, 100, 2, 30);
 
