@@ -52,6 +52,8 @@
     end
     x[3] = x[1] + x[2] - x[0];
     y[3] = y[1] + y[2] - y[0];
+
+    // Pixel 3 takes no part in the lengths, so it is only held in range
     if (x[3] >= (64'sd1 <<< 23)) x[3] = (64'sd1 <<< 23) - 1;
     if (y[3] >= (64'sd1 <<< 23)) y[3] = (64'sd1 <<< 23) - 1;
     for (int p = 0; p < 4; p++) begin
@@ -61,7 +63,7 @@
     return make_quad(u, v, n, 4'hF, 8'(bias), min_lod, 63, 0, 0);
   endfunction
 
-  // Largest length giving LOD 16 L + f, plus an offset below its fraction bits
+  // A length of LOD 16 L + f. The offset lies below the bits that set f.
   function automatic longint lod_length(int whole, int fraction, int offset = 0);
     return (longint'(16 + fraction) <<< (4 + whole)) + offset;
   endfunction
