@@ -284,8 +284,7 @@ guard changes, against the reference. The broken copy was not kept.
 ------------------------------
 
 The ``eco`` run takes about 0.5 s on either revision. The following table
-gives the sign-off runs of the final bench (commit 05704cf with the
-comments of the next commit), each with ``-j 4``.
+gives the sign-off runs of the final bench, each with ``-j 4``.
 
 =====================================================  ========  ==========================================
 Command                                                Result    Figures
@@ -302,7 +301,7 @@ only removes a module from the draw. Its figures for revision B are given in
 the following table.
 
 ==============================  ==============================  ==============================
-Item                            First run (commit 51c273a)      Final run (commit 05704cf)
+Item                            First run (commit 12a3249)      Final run (commit 05704cf)
 ==============================  ==============================  ==============================
 mutants over all modules        28 of 30                        28 of 30 (2 by a hang)
 mutants in control logic        19 of 20                        20 of 20 (1 by a hang)
