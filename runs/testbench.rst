@@ -161,7 +161,7 @@ ratio just under, at and over 2:1, each axis   6      1217 and 609, 1216 and 608
                                                       1217 and 608
 texture axes swapped (length from ``t``)       2      1217 and 608, 608 and 1216
 equal lengths, ratio 3:2                       2      1216 and 1216, 1216 and 810
-both zero, with ``f = 4`` from the minimum LOD 1      0 and 0
+both zero, ``f = 4`` from the minimum LOD      1      0 and 0
 one zero                                       4      0 and 1216, 0 and 1 (``f = 4``
                                                       from the minimum LOD), either axis
 ``d = 5``, ``f`` = 4, 5, 6, 10, 11 and 12      12     square and 3:1 each
@@ -291,8 +291,8 @@ Command                                                Result    Figures
 =====================================================  ========  ==========================================
 ``bayfield_txu.toml --only bench``                     12 of 12  ``head_wait_max`` 15, ``cycles_per_quad``
                                                        passed    1.921, runs 9.8 s in all
-``bayfield_txu_rev_b.toml --only                       12 of 12  ``head_wait_max`` 4, ``cycles_per_quad``
-bench,coverage,mutants``                               passed    1.895, runs 13.6 s in all
+``bayfield_txu_rev_b.toml``, bench, coverage and       12 of 12  ``head_wait_max`` 4, ``cycles_per_quad``
+mutants                                                passed    1.895, runs 13.6 s in all
 =====================================================  ========  ==========================================
 
 The sign-off command cannot confine the mutants to the changed modules. It
