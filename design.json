@@ -54,7 +54,9 @@
       "tb/txu_tb_axi.sv",
       "tb/txu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1540,8 +1540,9 @@ module txu_tb;
     drain("end");
     check_status(3'b000);
 
-    // The mutant cases start from a reset of their own
+    // The mutant and ECO cases start from resets of their own
     test_mutants();
+    test_eco();
   endtask
 
   // ==========================================================================
@@ -2033,6 +2034,7 @@ module txu_tb;
 
   `include "txu_tb_invalidate.svh"
   `include "txu_tb_mutants.svh"
+  `include "txu_tb_eco.svh"
 
   // ==========================================================================
   // Run selection
@@ -2060,6 +2062,7 @@ module txu_tb;
       "golden":     test_golden();
       "invalidate": test_invalidate();
       "mutants":    test_mutants();
+      "eco":        test_eco();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (!l1.idle() && errors == 0)
