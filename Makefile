@@ -413,7 +413,7 @@ reset-x-bad:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad select-loop
 
 # Both routed levels are timed in one session for each mode and corner, with
 # the partition's netlist and parasitics read under u_front, and compared
@@ -483,6 +483,18 @@ flat-timing: $(FLAT_SEQ_LIBS) $(FLAT_INPUTS)
 	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/bayfield_txu.$(mode).sdc) \
 	  --corners $(FLAT_CORNERS) --libs $(FLAT_LIBS) \
 	  --top-signoff $(FLAT_TOP_RUN)/report.json --block-signoff $(FLAT_FRONT_RUN)/report.json
+
+# The select loop alone, from the partition's sign-off at SS
+LOOP_RUN   ?= $(BUILD)/signoff/txu_front
+LOOP_CELLS := u_sched.head_* u_sched.select_* u_sched.pending_q* u_sched.occupied_q*
+
+select-loop: $(FLAT_SEQ_LIBS)
+	mkdir -p $(BUILD)/select_loop
+	LOOP_LIBS='$(subst %,SS,$(FLAT_LIBS))' LOOP_NETLIST=$(LOOP_RUN)/layout/final.v \
+	  LOOP_SPEF=$(LOOP_RUN)/parasitics/SS.spef LOOP_SDC=constraints/txu_front.func.sdc \
+	  LOOP_CELLS='$(LOOP_CELLS)' $(FLAT_TIMER) scripts/select_loop.tcl > $(BUILD)/select_loop/SS.log 2>&1 \
+	  || { tail -5 $(BUILD)/select_loop/SS.log; exit 1; }
+	grep '^select loop:' $(BUILD)/select_loop/SS.log
 
 flat-timing-bad:
 	tests/flat_timing_bad.sh $(BUILD)/flat_timing/bad $(FLAT_FRONT_NETLIST) '$(FLAT_FRONT_SPEF)'
