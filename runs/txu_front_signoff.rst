@@ -161,3 +161,61 @@ The top's levels check then passed on its own (``signoff run
 signoff/bayfield_txu.toml --only levels --out build/signoff/top_levels``)::
 
   PASS  levels       1 of 1 items passed, 32 s
+
+
+7. Revision A whole run
+=======================
+
+The partition's layout of commit cb670a0 (revision A: the frozen RTL with
+the cache invalidation and the STATUS.BUSY hold, drawn at 54% of its core,
+the footprint lengths kept for ECO 1, spares and the balanced chains) was
+signed off whole on the bench of that commit (``signoff run
+signoff/txu_front.toml -j 6 --record``, 39 minutes, with the top's layout
+and a CI run beside it)::
+
+  SIGNOFF PASS txu_front: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+The following table gives the worst path of each mode, corner and check,
+from the timing reports of the run. Slack is in ps.
+
+=====  ======  =====  =======  =========================================================
+Mode   Corner  Check  Slack    Worst path
+=====  ======  =====  =======  =========================================================
+func   SS      setup  +38.4    ``u_lod.stage2_length_y[1]`` to ``u_lod.stage3_lod_raw[0]``
+func   TT      setup  +268.3   ``quad_valid`` to the LOD unit's skid clock gate
+func   FF      setup  +326.4   ``u_sched.alloc_fetch[2]`` to the port ``alloc_fetch[2]``
+func   SS      hold   +17.7    ``u_lod.stage0_quad[257]`` to ``u_lod.stage1_index[1]``
+func   TT      hold   +12.7    ``u_sched.slot[2].line[241]`` to ``u_sched.slot[1].line[241]``
+func   FF      hold   +7.6     ``u_sched.slot[2].line[222]`` to ``u_sched.slot[1].line[222]``
+shift  SS      setup  +5,560.1 ``quad_valid`` to a stage clock gate of the LOD unit
+shift  FF      hold   +7.6     as in ``func``
+=====  ======  =====  =======  =========================================================
+
+Hold in ``shift`` equals hold in ``func`` at each corner, and shift setup is
++5,668.3 ps at TT and +5,729.6 ps at FF. The run's other figures are given
+in the following table.
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+cells after synthesis           48,080 (10,943 registers)
+placed cells, cell area         61,553, 9,101 um2
+die, core                       73.224 x 180.36 um, 12,664 um2
+utilization                     72.3%
+timed endpoints                 44,754
+clock latency, skew, SS         235 ps, 20.2 ps
+clock slew at the registers     28.9 ps
+power on the workload, TT       13.4 mW (2.7 mW of clock)
+static drop                     0.078% (0.54 mV), limit 0.5%
+router violations, DRC          0, 0
+lines and branches covered      100%, 100%
+mutants caught                  all drawn, all in control logic
+gate-level runs                 24 of 24
+==============================  ==============================
+
+The select loop, read with this run's SS parasitics and the func
+constraints (``make select-loop``), has +128.4 ps at its worst register
+input (``u_sched.head_fetch_q[3]`` to ``u_sched.head_fetch_q[13]``), 170
+inputs timed, against the 100 ps that ECO 2 needs. The same target fails
+when its register pattern matches nothing.
