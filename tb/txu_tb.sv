@@ -363,7 +363,6 @@ module txu_tb;
   task automatic finish_run();
     int total;
     repeat (4) @(posedge clk);
-    report_hit_latency();
     total = errors + l1.errors + axi.errors;
     $display("summary: test %s, %0d quads, %0d beats, %0d misses, %0d fills, %0d cycles",
              test_name, quads_accepted, beats_seen, l1.requests, l1.fills, cycle);
@@ -2029,7 +2028,6 @@ module txu_tb;
     check_status(3'b000);
   endtask
 
-  `include "txu_tb_latency.svh"
   `include "txu_tb_invalidate.svh"
   `include "txu_tb_mutants.svh"
 
