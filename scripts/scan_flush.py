@@ -77,7 +77,7 @@ DECLARATION = re.compile(r'\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s
 def read_netlist(path):
     modules = {}
     module = None
-    text = re.sub(r'//[^\n]*', '', Path(path).read_text())
+    text = re.sub(r'/\*.*?\*/|//[^\n]*', '', Path(path).read_text(), flags=re.S)
     for statement in text.split(';'):
         words = statement.split()
         if not words:
