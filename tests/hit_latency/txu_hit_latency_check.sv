@@ -127,12 +127,14 @@ module txu_hit_latency_check #(
   // Report
   // ==========================================================================
 
-  // The directed and workload runs always hold hit beats at the head, so a
-  // run of either that times none has lost the check.
+  // The directed, workload and peak runs always hold hit beats at the head,
+  // so one of them that times none has lost the check. A stream made late
+  // from its first beat after the fills times nothing in the peak runs.
   final begin
     if (timed == 0) begin
       $display("hit latency: no hit beat timed");
-      if (test_name == "directed" || test_name == "workload")
+      if (test_name == "directed" || test_name == "workload" || test_name == "peak" ||
+          test_name == "peak2")
         $error("hit latency: the %s run timed no hit beat", test_name);
     end else begin
       $display("hit latency: %0d hit beats timed, %0d to %0d cycles", timed, shortest, longest);
