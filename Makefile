@@ -411,6 +411,23 @@ reset-x-bad:
 	tests/reset_x_bad.sh $(RESET_X_DIR)/bad
 
 # ----------------------------------------------------------------------------
+# Hit latency
+# ----------------------------------------------------------------------------
+.PHONY: hit-latency hit-latency-bad
+
+# The testbench with the hit latency checker bound to the top, on the RTL,
+# the synthesized netlists and the final netlists of both levels. The
+# netlists are read where they lie and never made here.
+HIT_LATENCY_DIR    ?= $(BUILD)/hit_latency
+HIT_LATENCY_LEVELS ?= rtl synth final
+
+hit-latency:
+	HIT_LATENCY_LIBERTY='$(SLOW_LIBS)' BUILD=$(BUILD) tests/hit_latency.sh $(HIT_LATENCY_DIR) $(HIT_LATENCY_LEVELS)
+
+hit-latency-bad:
+	tests/hit_latency_bad.sh $(HIT_LATENCY_DIR)/bad
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 .PHONY: flat-timing flat-timing-bad

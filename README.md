@@ -74,7 +74,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the checks run at every landing (the test command) |
 | `make place-front`, `make final-front`, `make abstract-front` | the partition through placement, to GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement and to GDS |
-| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing` | the project's own checks |
+| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency` | the project's own checks |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the own checks (outside CI, about 3 hours) |
 | `make images` | layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
