@@ -215,14 +215,14 @@ were coverage and the gate-level runs with the new run.
 
 The design specification fixes the hit latency at 6 cycles, from the edge
 that loads the issue register with a beat's last fetch to the edge that
-presents the beat on the filter port (hit pipeline section). Every run
-now measures it at the partition's allocation and issue ports
-(``dut.u_front``). These ports keep their names in the top's synthesized
-netlist, as the pins of the ``u_front`` instance in the final layout, and
-in the partition's own netlist, so the same probes serve every gate-level
-run. The bench samples the probes and the filter port at the same clock
-edge, so the count between two samples equals the count between the two
-loading edges.
+presents the beat on the filter port (hit pipeline section). The check is
+a checker module bound to the top (``tests/hit_latency/``), not part of
+the testbench, because the design check of the sign-off command fails a
+testbench that names a net inside the design. The checker sees the top's
+ports and the allocation and issue ports of the partition instance
+(``u_front``), which keep their names in the synthesized netlists and in
+the final layout, so one checker serves every level. It samples all of
+them at the rising edge of ``clk``.
 
 A beat is followed from the allocation of its output entry, and beats
 leave in allocation order. The terms of the check are defined in the
@@ -235,11 +235,12 @@ beat's entry            ``alloc_entry`` in the cycle in which ``alloc_valid`` op
 last fetch issued, I    the last cycle with ``issue_valid`` high and a lookup ``k`` with
                         ``issue_lookup_valid[k]`` high whose ``issue_entry[4*k+3:4*k]``
                         names the beat's entry
-hit beat                a beat with at least one issue, none of whose fetches missed. It is
-                        taken as such when no ``fill_valid`` was seen from 64 cycles before
-                        its first issue until the beat was taken
-head, filter_ready      the beat is the oldest not yet taken in cycle I + 6 (the previous
-                        beat was taken before it), and ``filter_ready`` is high in cycle I + 6
+hit beat                a beat with at least one issue and no ``fill_valid`` from 64 cycles
+                        before its first issue until the beat was taken
+due cycle               I + 6
+head                    the previous beat was taken before the due cycle or, where the
+                        previous beat was timed, its own due cycle lies before this one
+timed beat              a hit beat at the head with ``filter_ready`` high in its due cycle
 latency                 the cycle in which the beat is taken, less I
 ======================  =====================================================================
 
@@ -247,15 +248,45 @@ A lookup that misses is parked until a fill is written and its replay has
 served it, so a beat that saw no fill cannot have missed. The 64 cycles
 ahead of the first issue cover a fill that was taken just before the issue
 and written after it, behind the other fill buffer entry and its replays.
-Beats outside the hit and head rules are not timed. Every timed beat must
-take exactly 6 cycles, or the run fails with ``$error``. A run that times
-at least one beat prints ``FIGURE bench_hit_latency_cycles`` with the
-longest latency seen, which the sign-off command records as
-``bench_bench_hit_latency_cycles``.
+Every timed beat must take exactly 6 cycles, or the run stops with
+``$error``. At the end of a run the checker prints the number of timed
+beats and ``FIGURE hit_latency_cycles`` with the longest latency.
 
-The following table gives the timed beats of each run on the RTL with the
-cache invalidation merged (commit 63e6d4c), from the bench step of the
-sign-off command. The twelve runs took 10.6 s together.
+The head rule takes a timed beat's due cycle rather than the cycle in
+which it was taken. Where every beat of a back-to-back stream is late by
+one cycle, each previous beat is still at the port in the next beat's due
+cycle, and the earlier rule, which compared with the cycle taken, timed no
+beat of the stream. A stream that follows the warm-up fills without a gap
+is still not timed, so a ``directed``, ``workload``, ``peak`` or ``peak2``
+run that times no beat fails.
+
+``make hit-latency`` (``tests/hit_latency.sh``) builds the testbench with
+the checker in Verilator (``--binary --timing``, as the sign-off command
+builds it) on three levels and runs each entry of the design's bench
+plusargs. The levels are given in the following table.
+
+=========  ===================================================================================
+Level      Sources
+=========  ===================================================================================
+rtl        the RTL, the SRAM models and the flop and clock gate models
+synth      the top's synthesized netlist with the partition's synthesized netlist under
+           ``u_front``, and cell models made from the SS Liberty as for the scan flush
+final      the final netlists of both levels from the layout flow, with the same models
+=========  ===================================================================================
+
+A run fails on a nonzero exit, an ``%Error`` line, a missing ``BENCH
+PASS``, or timed beats without the figure. ``make hit-latency-bad``
+(``tests/hit_latency_bad.sh``) adds a register stage between the output
+queue and the filter port in a copy of the RTL and passes only when the
+RTL level fails with a 7-cycle beat.
+
+The following table gives the timed beats of each run on the RTL, with
+the checker of commit 903e7a4 and the design description's thirteen runs
+(``mutants`` included). Every run passed, and every timed beat took
+exactly 6 cycles, so each run that timed a beat printed
+``FIGURE hit_latency_cycles 6``. The counts equal those of the earlier
+check inside the testbench, so the new head rule times no beat on the RTL
+that the old rule left out.
 
 =========================  ============  =======
 Run                        Timed beats   Longest
@@ -272,25 +303,36 @@ peak2                      5,976         6
 workload                   563           6
 golden, seed 6             0             .
 invalidate, seed 7         4             6
+mutants                    4             6
 =========================  ============  =======
 
-Most beats of the workload run wait behind an older beat and are not
-timed. The runs with traffic from the random generator see fills nearly
-all the time, so few of their beats count.
+The RTL level took 9 minutes to build, most of it in the compiler on the
+testbench's long initial process, and its runs took seconds.
 
-The check was seen to fail once. With the expected latency raised to 7 in
-a scratch copy of the bench, the directed run stopped at its first timed
-beat::
+The gate levels have not been run yet. Both netlist pairs were read and
+their cell models listed, and Verilator translated each level in about six
+minutes, but the compiler was killed for lack of memory at 14 GB on one
+unsplit file of the synthesized level while the final level was built
+beside it. The script now splits the generated code
+(``--output-split``, ``--output-split-cfuncs``), which still leaves one
+compile group of over 10 GB at each level, so the two levels must be
+built one at a time. A build is kept while its sources are unchanged, and
+``HIT_LATENCY_GATE_RUNS`` can limit the gate-level runs.
 
-  BENCH FAIL 1607.5 ns cycle 1607 directed: hit beat 90 left 6 cycles after its last issue, expected 7
-  %Error: txu_tb_latency.svh:63: Assertion failed in txu_tb.hit_beat_left: hit latency 6 cycles, expected 7
+The check was seen to fail once. With a register stage between the output
+queue and the filter port in a copy of the RTL (``make hit-latency-bad``),
+eleven of the thirteen runs failed. The directed run stopped at its first
+timed beat, and the peak run timed no beat, as described above::
 
-The probes reach inside the design, which the design check of the
-sign-off command does not allow. ``signoff run --only design`` reports
-the five probe lines under ``bench/inside``, so that check fails on both
-levels while the probes stand. The gate-level runs were not repeated with
-the check. The probe names were only found in the netlists and the final
-DEF.
+  [1631000] %Error: txu_hit_latency_check.sv:76: Assertion failed in txu_tb.dut.u_hit_latency_check.judge:
+    hit latency: beat 90 taken in cycle 1630, 7 cycles after its last issue, expected 6
+  [7010000] %Error: txu_hit_latency_check.sv:138: Assertion failed in txu_tb.dut.u_hit_latency_check:
+    hit latency: the peak run timed no hit beat
+
+The second message comes from a ``final`` block, after which Verilator
+still exits with 0, so the script also fails a run on an ``%Error`` line
+in its log. The ``registers`` and ``golden`` runs time no beat on either
+copy and passed.
 
 6. Cache invalidation
 =====================
