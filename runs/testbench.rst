@@ -405,7 +405,7 @@ revision B (``+test=eco`` runs them alone), and each case checks the
 outcome of the revision that it runs on. The cases were
 written from the specification before the patches were read.
 
-5.1 Collapse guard
+7.1 Collapse guard
 ------------------
 
 Each case sends one quad alone with pixel 1 at ``len_x`` from pixel 0 and
@@ -443,7 +443,7 @@ of a level. The other 24 agree. For example::
   collapse x larger, 2:1 and one LSB    x 4c1  y 260  d 4  f 3  guard 0: 2 beats, L2 at 13, L3 at 3  (B)
   collapse largest, x 2^24-1, y 2^23-1  x ffffff y 7fffff d 5 f 5 guard 0: 2 beats, L8 at 11, L9 at 5 (B)
 
-5.2 Age override
+7.2 Age override
 ----------------
 
 The bench may not look inside the unit, so the head group is seen at the
@@ -496,7 +496,7 @@ wait that grows with the fill's cycle. The counter's bound of 4 (the
 saturation at 7 cannot be reached) is seen as the longest head wait in
 every revision B run.
 
-5.3 Results
+7.3 Results
 -----------
 
 Both revisions passed the ``eco`` run. The timed waits are given in the
@@ -525,7 +525,7 @@ after the wait and 11 for the five fill cycles inside it::
   override: fill at 15, heads 1 and 3 request at 17 and 29, head 3 waited 11 cycles
   override: fill at 16, heads 1 and 3 request at 17 and 22, head 3 waited 4 cycles
 
-5.4 Checks seen to fail
+7.4 Checks seen to fail
 -----------------------
 
 Revision A with ECO 1 alone (``make rev-a1``), run with ``+revision=b``,
@@ -544,7 +544,7 @@ A copy of revision B whose age counter also updated while issue was held
 Revision A run with ``+revision=b`` fails the first collapse case that the
 guard changes, against the reference. The broken copy was not kept.
 
-5.5 Runs, mutants and coverage
+7.5 Runs, mutants and coverage
 ------------------------------
 
 The ``eco`` run takes about 0.5 s on either revision. The following table
@@ -595,7 +595,7 @@ check left 4 points unreached, all in ``txu_axi``, and every line and branch
 of the changed code was reached. The first run's folder was emptied by the
 final run, so its coverage figures were not kept.
 
-5.6 Not checked
+7.6 Not checked
 ---------------
 
 The miss port shows the first lookup of a cold head group but not which
