@@ -34,6 +34,11 @@ frozen layout      d1de01f     top        final         +51.5     0       +18.9 
 front sign-off 2   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
 top sign-off       d1de01f     top        sign-off      +54.5     0       +7.4   -         0     16,325  ``bayfield_txu_signoff.rst``
 front sign-off 3   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
+grid rebuilds      2a6dfce     top        drop only     -         -       -      -         -     -       ``top_drop.rst``
+overflow trials    eeafc4f     both       global route  +12.1     0       -      1 to 94   -     -       ``congestion.rst``
+revision A         cb670a0     txu_front  final         +30.4     0       +7.9   10        0     9,101   ``closure_layout.rst``
+revision A         cb670a0     top        final         +70.1     0       +8.3   48        0     16,776  ``closure_layout.rst``
+front sign-off 4   cb670a0     txu_front  sign-off      +38.4     0       +7.6   -         0     9,101   ``txu_front_signoff.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs
