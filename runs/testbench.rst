@@ -211,6 +211,28 @@ and 20 of 20 in control logic. The output queue mutant was caught by the
 The partition's mutants were not run through sign-off again, and neither
 were coverage and the gate-level runs with the new run.
 
+With the cache invalidation in the RTL, the draw changes. In CI on a clean
+clone of commit 3d70846 (``signoff run ... --only
+lock,design,bench,coverage,mutants``), the partition caught every drawn
+mutant, and the top 28 of 30 (one proved equivalent, one set aside) and 20
+of 20 in control logic. The two survivors are the next-group mutant above
+and a new one in the invalidation::
+
+  survived: rtl/bayfield_txu.sv:425: '!inval_done' stuck at 1 in
+    'inval_request_q && !inval_done', in the logic of cache_clear
+
+With ``!inval_done`` held at 1 the top clears the valid bits again at
+every edge until its registered request falls. The first clear sets
+``inval_done`` at edge E0, the partition registers it at E1, lowers its
+request and STATUS.INVALIDATING at E2, and the top's registered request
+falls at E3, so the extra clears fall at E1 to E3. Nothing can set a valid
+bit in that window: every lookup has drained, the miss table and fill
+buffer are empty, and a quad accepted after E2 reaches the tag lookup
+more than ten cycles later, after the LOD, address, merger and scheduler
+stages. The extra clears therefore leave the same state, and no port can
+show them. This is an argument, not a proof, and the mutant stays listed
+as a survivor that no test can catch.
+
 5. Hit latency
 ==============
 
