@@ -120,7 +120,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)'
 
 results = $(BUILD)/$(1)/place/results/asap7/$(1)/base
-FLOORPLAN_SCRIPTS := flow/common.mk flow/setRC.tcl flow/floorplan.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/common.mk flow/setRC.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/keep_registers.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/spares.tcl
 
 # Floorplan from the netlist, constraints, outline and floorplan scripts;

@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
   set nets    {}
   foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
 
+  # Registers held by keep_registers.tcl are released here
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
   dict for {pin net} $nets {

@@ -23,7 +23,12 @@ export CORE_AREA = $(PARTITION_MARGIN) $(PARTITION_MARGIN) \
                    $(PARTITION_CORE_URX) $(PARTITION_CORE_URY)
 
 export IO_CONSTRAINTS     = $(PROJECT)/flow/txu_front/pins.tcl
+export PRE_FLOORPLAN_TCL  = $(PROJECT)/flow/keep_registers.tcl
 export PDN_TCL            = $(PROJECT)/flow/txu_front/pdn.tcl
+
+# The collapse guard of ECO 1 reads the footprint lengths, which revision A
+# registers but leaves unread.
+export KEEP_REGISTERS = u_lod.stage3_length_* u_lod.stage4_length_*
 
 # The grid and the signals end on M7, where the top's M8 joins the grid.
 export MAX_ROUTING_LAYER = M7
