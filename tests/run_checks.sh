@@ -66,5 +66,18 @@ expect utilization_limit 1 '^FAIL utilization [0-9.]+%' python3 scripts/utilizat
 expect utilization_empty 2 'cannot run'                python3 scripts/utilization.py $cases/bad_empty.def
 expect utilization_syntax 2 'cannot run'               python3 scripts/utilization.py $cases/bad_syntax.def
 
+# ----------------------------------------------------------------------------
+# ECO size and frozen parts
+# ----------------------------------------------------------------------------
+eco="python3 scripts/eco_count.py $cases/eco_start.def"
+expect eco_good          0 '^PASS flop_scan 1 new flops' $eco $cases/eco_good.def --limit-pct 50
+expect eco_size          1 '^FAIL eco_size .*limit 1.5%' $eco $cases/eco_bad.def
+expect eco_pins          1 '^FAIL pins data_in changed' $eco $cases/eco_bad.def
+expect eco_clock_tree    1 '^FAIL clock_tree clkbuf_0_clk resized or moved; eco_clkbuf added' $eco $cases/eco_bad.def
+expect eco_flop_clock    1 '^FAIL flop_clock eco_flop clocked by eco_clknet' $eco $cases/eco_bad.def
+expect eco_flop_scan     1 '^FAIL flop_scan .*eco_flop is on no scan chain' $eco $cases/eco_bad.def
+expect eco_empty         2 'cannot run'                $eco $cases/bad_empty.def
+expect eco_missing       2 'cannot run'                $eco $cases/missing.def
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
