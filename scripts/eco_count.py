@@ -134,32 +134,45 @@ def clock_cells(layout):
     return cells
 
 
+def next_stage(layout, net, depth=8):
+    """First scan input or scan output behind a net, through buffers."""
+    frontier = [net]
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current in seen:
+                continue
+            seen.add(current)
+            pairs = layout.nets.get(current, [])
+            for inst, pin in pairs:
+                if pin == "SI":
+                    return inst, None
+            for inst, pin in pairs:
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    return None, pin
+            for inst, pin in layout.loads(current):
+                if pin == "A" and PASS_THROUGH.match(layout.master(inst)):
+                    following.append(layout.pin_net.get((inst, "Y")))
+        frontier = [item for item in following if item]
+    return None, None
+
+
 def scan_chains(layout):
-    """Flops of each chain, from its scan_in port, through buffers."""
+    """Flops of each chain, from its scan_in port to its scan_out port."""
     chains = {}
     for port, (net, _) in layout.pins.items():
         if not port.startswith("scan_in"):
             continue
         flops = []
-        seen = set()
-        current = net
         end = None
-        while current and current not in seen:
-            seen.add(current)
-            next_net = None
-            for inst, pin in layout.nets.get(current, []):
-                if inst == "PIN" and pin.startswith("scan_out"):
-                    end = pin
-                elif pin == "SI":
-                    flops.append(inst)
-                    next_net = layout.pin_net.get((inst, "QN"))
-                    break
-            if next_net is None:
-                for inst, pin in layout.loads(current):
-                    if PASS_THROUGH.match(layout.master(inst)) and pin == "A":
-                        next_net = layout.pin_net.get((inst, "Y"))
-                        break
-            current = next_net
+        current = net
+        while current and len(flops) <= len(layout.components):
+            flop, end = next_stage(layout, current)
+            if flop is None:
+                break
+            flops.append(flop)
+            current = layout.pin_net.get((flop, "QN"))
         chains[port] = (flops, end)
     return chains
 
