@@ -49,3 +49,101 @@ synth-front-rev-a1: rev-a1
 synth-front-rev-b: rev-b
 	$(MAKE) --no-print-directory synth-front BUILD=$(BUILD)/rev_b \
 	  FRONT_RTL='$(FRONT_UNITS:%=$(BUILD)/rev_b/rtl/%.sv)'
+
+# ----------------------------------------------------------------------------
+# ECO layout of the partition
+# ----------------------------------------------------------------------------
+# Each ECO starts from the routed database of the one before it: ECO 1 from
+# revision A's partition, ECO 2 from ECO 1's result, which gives revision
+# B. The patch is found by scripts/eco_patch.py from the routed netlist and
+# the netlist synthesized from the patched RTL, and flow/eco/eco.tcl
+# applies, places and routes it. The stock flow's final stage and GDS merge
+# then run in the ECO's own work folder. The final DEF is copied last, once
+# scripts/eco_count.py has passed the ECO's size and frozen parts.
+.PHONY: eco1-front eco2-front equiv-eco1-front equiv-eco2-front
+
+ECO1_FRONT := $(BUILD)/txu_front_eco1
+ECO2_FRONT := $(BUILD)/txu_front_rev_b
+ECO_RESULTS = $(1)/place/results/asap7/txu_front/base
+
+ECO1_START   := $(call results,txu_front)
+ECO2_START   := $(call ECO_RESULTS,$(ECO1_FRONT))
+ECO1_NETLIST := $(BUILD)/rev_a1/txu_front/synth/txu_front.v
+ECO2_NETLIST := $(BUILD)/rev_b/txu_front/synth/txu_front.v
+
+ECO_SCRIPTS := scripts/eco_patch.py scripts/eco_count.py flow/eco/eco.tcl flow/txu_front/route.mk flow/post_final.tcl
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/txu_front/route.mk WORK_HOME=$(1)/place \
+  OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# Spares farther than this from a new gate's place are not taken (um)
+ECO_SPARE_REACH := 40
+
+# $(call eco_layout,DIR,START RESULTS,START DEF,NEW NETLIST,PREFIX)
+define eco_layout
+mkdir -p $(1)/final $(call ECO_RESULTS,$(1))
+rm -f $(1)/place/reports/asap7/txu_front/base/slack.txt
+python3 scripts/eco_patch.py --base $(2)/6_final.v --new $(4) --prefix $(5) \
+  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --hold scan_en=0 --free-ports 'scan_out*' \
+  --exclude 'spare_*' --spare-cells '$(SPARE_CELLS)' --out $(1)/patch.tcl | tee $(1)/patch.txt
+cp $(2)/6_final.odb $(call ECO_RESULTS,$(1))/5_0_start.odb
+cp $(2)/6_final.sdc $(call ECO_RESULTS,$(1))/5_0_start.sdc
+rm -f $(call ECO_RESULTS,$(1))/5_route.odb
+$(call ECO_FLOW,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+  ECO_PATCH=$(1)/patch.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH)
+test -f $(call ECO_RESULTS,$(1))/5_route.odb
+cp $(2)/6_final.sdc $(call ECO_RESULTS,$(1))/5_route.sdc
+$(call ECO_FLOW,$(1)) do-finish do-gds
+python3 scripts/eco_count.py $(3) $(call ECO_RESULTS,$(1))/6_final.def | tee $(1)/count.txt
+cp $(call ECO_RESULTS,$(1))/6_final.gds $(1)/final/final.gds
+cp $(call ECO_RESULTS,$(1))/6_final.v $(1)/final/final.v
+cp $(call ECO_RESULTS,$(1))/6_final.spef $(1)/final/final.spef
+cp $(call ECO_RESULTS,$(1))/6_final.def $(1)/final/final.def
+endef
+
+# The spare gates of a cluster, as flow/common.mk gives them to the flow
+SPARE_CELLS := $(shell sed -n '/^export SPARE_CELLS/,/[^\\]$$/p' flow/common.mk | sed 's/.*= *//; s/\\//')
+
+eco1-front: $(ECO1_FRONT)/final/final.def
+eco2-front: $(ECO2_FRONT)/final/final.def
+
+# The revisions' synthesis is stamped by content, so these netlists change
+# only when their sources do.
+$(ECO1_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth-front-rev-a1
+
+$(ECO2_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth-front-rev-b
+
+$(ECO1_FRONT)/final/final.def: $(FRONT_FINAL)/final.def $(ECO1_NETLIST) $(ECO_SCRIPTS)
+	$(call eco_layout,$(ECO1_FRONT),$(ECO1_START),$(FRONT_FINAL)/final.def,$(ECO1_NETLIST),eco1)
+
+$(ECO2_FRONT)/final/final.def: $(ECO1_FRONT)/final/final.def $(ECO2_NETLIST) $(ECO_SCRIPTS)
+	$(call eco_layout,$(ECO2_FRONT),$(ECO2_START),$(ECO1_FRONT)/final/final.def,$(ECO2_NETLIST),eco2)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO netlists
+# ----------------------------------------------------------------------------
+# Each routed ECO netlist against its patched RTL, with the settings of
+# equiv-front: scan_out off both sides and scan_en held low.
+equiv-eco1-front: $(ECO1_FRONT)/final/final.def
+	$(call equivalence,txu_front,$(ECO1_FRONT)/equiv)
+
+equiv-eco2-front: $(ECO2_FRONT)/final/final.def
+	$(call equivalence,txu_front,$(ECO2_FRONT)/equiv)
+
+equiv-eco1-front: EQUIV_RTL     = $(FRONT_UNITS:%=$(BUILD)/rev_a1/rtl/%.sv)
+equiv-eco1-front: EQUIV_NETLIST = $(ECO1_FRONT)/final/final.v
+equiv-eco1-front: EQUIV_STAGES  = $(BUILD)/rev_a1/txu_front/synth/stages
+equiv-eco2-front: EQUIV_RTL     = $(FRONT_UNITS:%=$(BUILD)/rev_b/rtl/%.sv)
+equiv-eco2-front: EQUIV_NETLIST = $(ECO2_FRONT)/final/final.v
+equiv-eco2-front: EQUIV_STAGES  = $(BUILD)/rev_b/txu_front/synth/stages
+
+equiv-eco1-front equiv-eco2-front: EQUIV_LIBS         = $(FRONT_EQUIV_LIBS)
+equiv-eco1-front equiv-eco2-front: EQUIV_BLACKBOX     =
+equiv-eco1-front equiv-eco2-front: EQUIV_CLOCKS       = clk
+equiv-eco1-front equiv-eco2-front: EQUIV_RESETS       = rst_n=0
+equiv-eco1-front equiv-eco2-front: EQUIV_RESET_CYCLES = 2
+equiv-eco1-front equiv-eco2-front: EQUIV_CONSTANTS    = scan_en=0
+equiv-eco1-front equiv-eco2-front: EQUIV_REMOVE_PORTS = scan_out
