@@ -34,6 +34,8 @@ frozen layout      d1de01f     top        final         +51.5     0       +18.9 
 front sign-off 2   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
 top sign-off       d1de01f     top        sign-off      +54.5     0       +7.4   -         0     16,325  ``bayfield_txu_signoff.rst``
 front sign-off 3   d1de01f     txu_front  sign-off      +32.9     0       +5.6   -         0     9,146   ``txu_front_signoff.rst``
+ECO 1              82a8996     txu_front  final         +16.2     0       +16.8  -         0     9,125   ``eco_flow.rst``
+ECO 2, rev. B      82a8996     txu_front  final         +16.1     0       +16.8  -         0     9,145   ``eco_flow.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

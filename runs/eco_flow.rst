@@ -1,0 +1,140 @@
+..
+   ============================================================================
+   eco_flow.rst : ECO 1 and ECO 2 on the routed partition
+   ============================================================================
+
+==============================================
+Run: ECO 1 and ECO 2 on the routed partition
+==============================================
+
+1. Run
+======
+
+Revision A's partition was laid out to GDS in a separate work tree from
+the committed flow, and both functional ECOs were then applied to its
+routed database as make stages, with 4 threads::
+
+  make final-front NUM_CORES=4
+  make eco1-front eco2-front NUM_CORES=4
+  make equiv-eco1-front equiv-eco2-front
+  signoff run signoff/txu_front_eco1.toml  --only frozen,equiv
+  signoff run signoff/txu_front_rev_b.toml --only frozen,equiv
+
+ECO 1 starts from revision A's ``6_final.odb`` and ECO 2 from ECO 1's,
+which gives revision B. Each stage took about four minutes, of which the
+patch search and its simulation took one and a half. The layout of
+revision A used here is the committed flow's, so the stages must be run
+again on the final revision A layout.
+
+The first ECO 1 patch wanted 96 new flops and 48 gates besides the guard,
+because the floorplan's dead logic removal had taken the stage 3 and stage
+4 length registers of ``txu_lod`` (192 instances), which the RTL keeps for
+the collapse guard. The flow now holds them through that step (commit
+4836123), and revision A must be laid out with that change before it is
+frozen, or ECO 1 is no longer a gate-only change.
+
+2. Patches
+==========
+
+ECO 1 changes 10 registers of ``txu_lod`` (``out_double``, ``out_level``
+and ``out_weight``). Their cones were copied from the synthesized revision
+A1 down to the routed nets of the same function. ECO 2 changes 167
+registers of the select loop and adds the three ``age_q`` flops. Copying
+those cones would have added about 1,800 gates, so the patch first gates
+eight of the routed size compares with the override, which carries the
+age override to the compares as the specification places it, and moves the
+loads of two more routed nets, with their buffered copies, onto copies of
+revision B's gates. The patch
+sizes are given in the following table.
+
+=======================  ==========  ==========
+Figure                   ECO 1       ECO 2
+=======================  ==========  ==========
+changed registers        10          167
+new flops                0           3
+patch gates              99          98
+on spare gates           11          17
+routed gates removed     22          4
+repair cells             12          154
+nets rerouted            179         305
+router violations        0           0
+=======================  ==========  ==========
+
+The three new flops joined clock leaf nets ``clknet_leaf_42_clk`` (two)
+and ``clknet_leaf_35_clk``, each after the nearest ``head_size_q`` flop of
+its chain. The scan flush on revision B's routed netlist passed on all 8
+chains, two of which are now 1,370 and 1,369 flops long.
+
+3. Instance count and frozen parts
+==================================
+
+``scripts/eco_count.py`` compared each result with its start. Fill is
+counted apart, because every ECO takes it out and places it again. The
+counts are given in the following table.
+
+=======================  ==========  ==========
+Figure                   ECO 1       ECO 2
+=======================  ==========  ==========
+instances at start       63,423      63,501
+added                    100         216
+removed                  22          4
+resized                  0           0
+moved                    0           0
+changed, share           0.19%       0.35%
+limit                    1.5%        1.5%
+=======================  ==========  ==========
+
+Pins, the 487 clock cells with their places and sinks, and the chains
+passed in both. The frozen check of sign-off agreed::
+
+  PASS  frozen       5 of 5 items passed, 197 s          (ECO 1)
+  PASS  frozen       6 of 6 items passed, 214 s          (ECO 2)
+          pass clock_tree: 0 changes
+          pass listed: 0 frozen.except names that match no change
+          note: clock_tree: frozen.except allows 3 changes
+  figures: cells_added=216 cells_removed=4 cells_resized=0 cells_moved=0 nets_rerouted=626
+
+The three allowed changes are the new ``age_q`` flops on the clock tree.
+ECO 1 gave ``cells_added=100 cells_removed=22`` and no resized or moved
+cell.
+
+4. Equivalence and timing
+=========================
+
+Each routed netlist was proved equal to its patched RTL by the project's
+equivalence recipe, with no difference on 560 compare points each, and
+sign-off's ``equiv`` group passed on both (10,946 of 10,946 registers on
+revision B).
+
+The following table gives the ECOs' own timing on extracted wires at the
+end of each stage. The select loop is the setup slack into the loop's
+registers (``slack.txt``, ``reserve``). Slack is in ps.
+
+=========================  ==========  ==========  ==========
+Figure                     Revision A  ECO 1       ECO 2
+=========================  ==========  ==========  ==========
+setup WNS, SS              +16.2       +16.2       +16.1
+hold WNS, SS               +16.9       +16.8       +16.8
+hold WNS, FF               +7.7        +7.7        +7.7
+select loop, SS            +97.4       +97.4       +87.0
+=========================  ==========  ==========  ==========
+
+ECO 2 costs the select loop 10.4 ps. Without repair against the loop's
+reserve the gated compares cost it 50 ps, so the repair of the patch now
+runs with the flow's 130 ps of reserve on the loop's registers.
+
+5. Open points
+==============
+
+* The select loop must keep 100 ps (10% of the period). Revision A's
+  layout in this run already had 97.4 ps, and revision B has 87.0 ps. The
+  repair may touch the patch alone, so the rest is for revision A's
+  layout to provide.
+* Hold at FF stays 2.3 ps short of the flow's 10 ps margin, as it was at
+  the start.
+* No full sign-off was run on either result, and the top was not laid out
+  again with them. The partition's views and its ``scan_chains.txt``,
+  from which the top continues the chains, must be written again for
+  revision B.
+* The patch search found the changed registers on 4,096 random patterns.
+  Only the equivalence proof shows that the patch is complete.
