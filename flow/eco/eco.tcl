@@ -9,7 +9,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set reach [ord::microns_to_dbu $::env(ECO_SPARE_REACH)]
 
 # Nets whose pins change, and the instances that the patch adds or takes
