@@ -525,3 +525,76 @@ flat-timing-bad:
 # final netlists. It runs outside CI.
 signoff:
 	bash tests/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+.PHONY: views views-check views-bad
+
+# The top's views of one revision, from its routed database, its final GDS
+# and DEF, and the exports of its last whole sign-off run. Revision A is
+# read from the flow's own folders; a later revision from folders named
+# after it (bayfield_txu_rev_b and so on), with its ECO database named by
+# VIEWS_ODB.
+REVISION      ?= a
+VIEWS_DIR     ?= $(BUILD)/views/rev_$(REVISION)
+VIEWS_WORK    ?= $(BUILD)/views/work_$(REVISION)
+VIEWS_SUFFIX  := $(if $(filter a,$(REVISION)),,_rev_$(REVISION))
+VIEWS_TOP     := $(BUILD)/bayfield_txu$(VIEWS_SUFFIX)
+VIEWS_FRONT   := $(BUILD)/txu_front$(VIEWS_SUFFIX)
+VIEWS_RESULTS := $(VIEWS_TOP)/place/results/asap7/bayfield_txu/base
+VIEWS_ODB     ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SPEF_IN ?= $(VIEWS_RESULTS)/6_final.spef
+VIEWS_SDC_IN  ?= $(VIEWS_RESULTS)/6_final.sdc
+VIEWS_GDS_IN  ?= $(VIEWS_TOP)/final/final.gds
+VIEWS_DEF_IN  ?= $(VIEWS_TOP)/final/final.def
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/bayfield_txu$(VIEWS_SUFFIX)
+VIEWS_FRONT_NETLIST ?= $(VIEWS_FRONT)/place/results/asap7/txu_front/base/6_final.v
+VIEWS_FRONT_LEF     ?= $(VIEWS_FRONT)/abstract/txu_front.lef
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+
+VIEWS_LIBS   := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/bayfield_txu_%.lib)
+VIEWS_SPEFS  := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/bayfield_txu_%.spef)
+VIEWS_SDCS   := $(VIEWS_MODES:%=$(VIEWS_DIR)/bayfield_txu_%.sdc)
+VIEWS_LAYOUT := $(VIEWS_DIR)/bayfield_txu.lef $(VIEWS_DIR)/bayfield_txu.v \
+                $(VIEWS_DIR)/bayfield_txu.physical.v $(VIEWS_LIBS)
+VIEWS_FILES  := $(VIEWS_DIR)/bayfield_txu.gds $(VIEWS_DIR)/bayfield_txu.def $(VIEWS_LAYOUT) \
+                $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_DIR)/bayfield_txu_pins.csv \
+                $(VIEWS_DIR)/bayfield_txu_scan.txt
+
+views_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/bayfield_txu/config.mk WORK_HOME=$(VIEWS_WORK) \
+  OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+views: $(VIEWS_DIR)/MANIFEST.txt views-check
+
+$(VIEWS_DIR)/bayfield_txu.gds: $(VIEWS_GDS_IN)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/bayfield_txu.def: $(VIEWS_DEF_IN)
+	mkdir -p $(@D)
+	cp $< $@
+
+# One layout session a corner, from the flow's constraints without the port
+# driver, which the timing view would otherwise count into every arc. The
+# first session also writes the abstract and both netlists.
+$(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SDC_IN) flow/views/block.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -f $(VIEWS_LAYOUT)
+	grep -v '^set_driving_cell' $(VIEWS_SDC_IN) > $(VIEWS_WORK)/views.sdc
+	for pair in slow:SS typ:TT fast:FF; do \
+	  $(views_flow) run RUN_SCRIPT=$(PROJECT)/flow/views/block.tcl \
+	    RUN_LOG_NAME_STEM=views_$${pair#*:} CORNERS=$${pair%:*} VIEWS_LABEL=$${pair#*:} \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_WORK)/views.sdc VIEWS_SPEF=$(VIEWS_SPEF_IN) \
+	    VIEWS_OUT=$(VIEWS_DIR) > /dev/null; \
+	done
+	for file in $(VIEWS_LAYOUT); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+# Parasitics as extracted by the sign-off run, one file a corner
+$(VIEWS_DIR)/bayfield_txu_%.spef: $(VIEWS_SIGNOFF)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
