@@ -570,18 +570,28 @@ views_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 views: $(VIEWS_DIR)/MANIFEST.txt views-check
 
-$(VIEWS_DIR)/bayfield_txu.gds: $(VIEWS_GDS_IN)
-	mkdir -p $(@D)
-	cp $< $@
+# The layout and sign-off results are read where they lie and never made
+# here, so the views follow the content of their inputs alone.
+VIEWS_INPUTS := $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SDC_IN) $(VIEWS_GDS_IN) $(VIEWS_DEF_IN) \
+                $(VIEWS_CORNERS:%=$(VIEWS_SIGNOFF)/parasitics/%.spef) $(VIEWS_FRONT_NETLIST) \
+                $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_FRONT_LEF) \
+                $(foreach corner,slow typ fast,$(VIEWS_FRONT)/abstract/txu_front_$(corner).lib)
+VIEWS_STAMP  := $(VIEWS_WORK)/inputs.sha
 
-$(VIEWS_DIR)/bayfield_txu.def: $(VIEWS_DEF_IN)
+$(eval $(call stamp,$(VIEWS_STAMP),$(REVISION),$(VIEWS_INPUTS),FORCE))
+
+$(VIEWS_DIR)/bayfield_txu.gds: $(VIEWS_STAMP)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_GDS_IN) $@
+
+$(VIEWS_DIR)/bayfield_txu.def: $(VIEWS_STAMP)
+	mkdir -p $(@D)
+	cp $(VIEWS_DEF_IN) $@
 
 # One layout session a corner, from the flow's constraints without the port
 # driver, which the timing view would otherwise count into every arc. The
 # first session also writes the abstract and both netlists.
-$(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SDC_IN) flow/views/block.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_STAMP) flow/views/block.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	rm -f $(VIEWS_LAYOUT)
 	grep -v '^set_driving_cell' $(VIEWS_SDC_IN) > $(VIEWS_WORK)/views.sdc
@@ -594,7 +604,74 @@ $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_SPEF_IN) $(VIEWS_SDC_IN) flow/views/bloc
 	for file in $(VIEWS_LAYOUT); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
 
 # Parasitics as extracted by the sign-off run, one file a corner
-$(VIEWS_DIR)/bayfield_txu_%.spef: $(VIEWS_SIGNOFF)/parasitics/%.spef
+$(VIEWS_DIR)/bayfield_txu_%.spef: $(VIEWS_STAMP)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
 
+# The constraints of each mode as sign-off reads them, at SS, with the
+# budgets' reference pins fixed and the clocks propagated.
+VIEWS_SS_LIBS := $(subst %,SS,$(FLAT_LIBS)) $(VIEWS_FRONT)/abstract/txu_front_slow.lib
+
+$(VIEWS_DIR)/bayfield_txu_%.sdc: constraints/bayfield_txu.%.sdc constraints/bayfield_txu.sdc \
+    $(VIEWS_DIR)/bayfield_txu.v $(VIEWS_DIR)/bayfield_txu_SS.spef flow/views/constraints.tcl $(FLAT_SEQ_LIBS)
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LIBS='$(VIEWS_SS_LIBS)' VIEWS_NETLIST=$(VIEWS_DIR)/bayfield_txu.v VIEWS_TOP=bayfield_txu \
+	  VIEWS_SPEF=$(VIEWS_DIR)/bayfield_txu_SS.spef VIEWS_MODE_SDC=$(PROJECT)/$< VIEWS_SDC=$@.new \
+	  sta -no_splash -threads $(NUM_CORES) -exit flow/views/constraints.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_DIR)/bayfield_txu_pins.csv: $(VIEWS_DIR)/bayfield_txu.def $(VIEWS_SDCS) scripts/pin_list.py doc/specification.rst
+	python3 scripts/pin_list.py $< --specification doc/specification.rst \
+	  --func $(VIEWS_DIR)/bayfield_txu_func.sdc --shift $(VIEWS_DIR)/bayfield_txu_shift.sdc --out $@
+
+# The chains run through the partition, so its netlist is read under u_front.
+$(VIEWS_DIR)/bayfield_txu_scan.txt: $(VIEWS_DIR)/bayfield_txu.v $(VIEWS_STAMP) scripts/scan_order.py
+	python3 scripts/scan_order.py --netlist $(VIEWS_DIR)/bayfield_txu.v --block $(VIEWS_FRONT_NETLIST) \
+	  --lengths $(VIEWS_RESULTS)/scan_chains.txt --out $@
+
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEWS_FILES)
+	cd $(VIEWS_DIR) && { printf '%-28s  %12s  %s\n' file bytes sha256; \
+	  for file in $(notdir $(VIEWS_FILES)); do \
+	    printf '%-28s  %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	  done; } > $(@F)
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+# Every view is read in a fresh session of the tool that uses it. The pin
+# counts come from the DEF's own PINS line.
+VIEWS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(MACRO_LEFS) $(VIEWS_FRONT_LEF)
+
+# $(call views_environment,CORNER,ROLE) gives the read-back its inputs.
+views_environment = VIEWS_TOP=bayfield_txu VIEWS_BLOCK=txu_front VIEWS_UNANNOTATED=0 \
+  VIEWS_DIE="$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(VIEWS_DIR)/bayfield_txu.def)" \
+  VIEWS_PINS=$$(awk '/^PINS/ { print $$2; exit }' $(VIEWS_DIR)/bayfield_txu.def) \
+  VIEWS_SIGNAL_PINS=$$(awk '/^PINS/ { inside = 1; next } /^END PINS/ { exit } \
+    inside && /^ *- / && !/SPECIAL/ { count++ } END { print count }' $(VIEWS_DIR)/bayfield_txu.def) \
+  VIEWS_LEFS='$(VIEWS_LEFS)' VIEWS_NETLIST=$(VIEWS_DIR)/bayfield_txu.v \
+  VIEWS_LIBS='$(subst %,$(1),$(FLAT_LIBS)) $(VIEWS_FRONT)/abstract/txu_front_$(2).lib'
+
+views_readback = $(call views_environment,$(2),$(3)) scripts/views_readback.sh $(1)
+
+views-check: $(VIEWS_DIR)/MANIFEST.txt $(FLAT_SEQ_LIBS)
+	@failed=0; \
+	$(call views_readback,gds,SS,slow) $(VIEWS_DIR)/bayfield_txu.gds || failed=1; \
+	$(call views_readback,lef,SS,slow) $(VIEWS_DIR)/bayfield_txu.lef || failed=1; \
+	$(call views_readback,def,SS,slow) $(VIEWS_DIR)/bayfield_txu.def || failed=1; \
+	$(call views_readback,physical,SS,slow) $(VIEWS_DIR)/bayfield_txu.physical.v || failed=1; \
+	$(call views_readback,netlist,SS,slow) $(VIEWS_DIR)/bayfield_txu.v || failed=1; \
+	$(foreach pair,SS:slow TT:typ FF:fast,\
+	  $(call views_readback,liberty,SS,slow) $(VIEWS_DIR)/bayfield_txu_$(word 1,$(subst :, ,$(pair))).lib || failed=1; \
+	  $(call views_readback,spef,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))) \
+	    $(VIEWS_DIR)/bayfield_txu_$(word 1,$(subst :, ,$(pair))).spef || failed=1;) \
+	$(foreach mode,$(VIEWS_MODES),$(call views_readback,sdc,SS,slow) $(VIEWS_DIR)/bayfield_txu_$(mode).sdc || failed=1;) \
+	test $$failed -eq 0
+
+# Damaged copies of the views, which must all fail their read-back. The
+# views are not made here: without them the test cannot run and fails.
+VIEWS_BAD_CASES ?=
+
+views-bad: $(FLAT_SEQ_LIBS)
+	$(call views_environment,SS,slow) tests/views_bad.sh $(VIEWS_DIR) $(BUILD)/views/bad_$(REVISION) $(VIEWS_BAD_CASES)

@@ -66,5 +66,27 @@ expect utilization_limit 1 '^FAIL utilization [0-9.]+%' python3 scripts/utilizat
 expect utilization_empty 2 'cannot run'                python3 scripts/utilization.py $cases/bad_empty.def
 expect utilization_syntax 2 'cannot run'               python3 scripts/utilization.py $cases/bad_syntax.def
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+views="make --no-print-directory -s views-bad VIEWS_BAD_CASES"
+expect views_gds_cut          0 '^PASS views_bad gds cut'          $views=gds:cut
+expect views_gds_keyword      0 '^PASS views_bad gds keyword'      $views=gds:keyword
+expect views_lef_cut          0 '^PASS views_bad lef cut'          $views=lef:cut
+expect views_lef_keyword      0 '^PASS views_bad lef keyword'      $views=lef:keyword
+expect views_def_cut          0 '^PASS views_bad def cut'          $views=def:cut
+expect views_def_keyword      0 '^PASS views_bad def keyword'      $views=def:keyword
+expect views_physical_cut     0 '^PASS views_bad physical cut'     $views=physical:cut
+expect views_physical_keyword 0 '^PASS views_bad physical keyword' $views=physical:keyword
+expect views_netlist_cut      0 '^PASS views_bad netlist cut'      $views=netlist:cut
+expect views_netlist_keyword  0 '^PASS views_bad netlist keyword'  $views=netlist:keyword
+expect views_liberty_cut      0 '^PASS views_bad liberty cut'      $views=liberty:cut
+expect views_liberty_keyword  0 '^PASS views_bad liberty keyword'  $views=liberty:keyword
+expect views_sdc_cut          0 '^PASS views_bad sdc cut'          $views=sdc:cut
+expect views_sdc_keyword      0 '^PASS views_bad sdc keyword'      $views=sdc:keyword
+expect views_spef_cut         0 '^PASS views_bad spef cut'         $views=spef:cut
+expect views_spef_keyword     0 '^PASS views_bad spef keyword'     $views=spef:keyword
+expect views_missing          2 'cannot run'                       make --no-print-directory -s views-bad REVISION=none
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
