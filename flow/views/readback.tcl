@@ -12,7 +12,7 @@ set top    $::env(VIEWS_TOP)
 set expect [expr {$kind in {lef def} ? $::env(VIEWS_PINS) : $::env(VIEWS_SIGNAL_PINS)}]
 
 proc fail {message} {
-  puts "FAIL readback $::kind [file tail $::file]: $message"
+  puts "FAIL readback $::env(VIEWS_KIND) [file tail $::env(VIEWS_FILE)]: $message"
   exit 1
 }
 
