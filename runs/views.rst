@@ -111,10 +111,9 @@ Liberty   rejected, syntax error                    rejected, no cell (``cel``)
   raised limit and the read-back of both written SDC files had not ended
   when this record was written.
 * The 60 drivers without parasitics are not itemised.
-* ``tests/run_checks.sh`` now lists the damaged-copy cases, which need the
-  views of revision A in ``build/views/rev_a``. Without them each case
-  fails as unable to run, so the checks that run at every landing fail
-  until the views are made there.
+* The damaged-copy cases need the views of revision A in
+  ``build/views/rev_a``, so they run from ``make views-bad`` after ``make
+  views`` and not among the input checks that run at every landing.
 * The pin list, scan description and manifest are checked by their own
   scripts and not read back by another tool.
 * Revision B's views are not made. ``REVISION=b`` reads from
