@@ -1,20 +1,21 @@
 name,figure,value
 bayfield_txu,bench_cycles_per_quad,1.921
+bayfield_txu,bench_head_wait_max,15
 bayfield_txu,bench_peak2_cycles_per_quad,1.005
 bayfield_txu,bench_peak4_cycles_per_quad,2.01
 bayfield_txu,bench_peak_cycles_per_quad,1.005
-bayfield_txu,cell_area_um2,16324.9
+bayfield_txu,cell_area_um2,16775.9
 bayfield_txu,core_area_um2,73084.3
 bayfield_txu,die_area_um2,75580.4
 bayfield_txu,excepted_endpoints,0
 bayfield_txu,exceptions,2
-bayfield_txu,hold_slack_ns,0.007421
+bayfield_txu,hold_slack_ns,0.00836
 bayfield_txu,period_ns,1
-bayfield_txu,power_mw,168.772
-bayfield_txu,setup_slack_ns,0.054535
-bayfield_txu,synth_cells,69062
-bayfield_txu,timed_endpoints,83866
-bayfield_txu,wire_length_um,1.102e+06
+bayfield_txu,power_mw,169.738
+bayfield_txu,setup_slack_ns,0.073682
+bayfield_txu,synth_cells,69059
+bayfield_txu,timed_endpoints,83876
+bayfield_txu,wire_length_um,1.24848e+06
 txu_front,bench_cycles_per_quad,1.921
 txu_front,bench_peak2_cycles_per_quad,1.005
 txu_front,bench_peak4_cycles_per_quad,2.01

@@ -69,3 +69,40 @@ array of 10 by 5 bumps at 40 um, 25 a net, for the same drop.
 Run E's grid and bumps are the top's from commit 2a6dfce on:
 ``flow/bayfield_txu/pdn.tcl`` and ``flow/top_bumps.tcl``. The drop of the
 new layout in its own sign-off is recorded in the top's sign-off record.
+
+4. Sign-off of the new layout
+=============================
+
+The top's layout of commit cb670a0, with run E's grid and bumps, was
+signed off whole (top sign-off record). Its ``ir`` step passed::
+
+  Net              : VDD
+  Total power      : 1.70e-01 W
+  Worstcase IR drop: 9.41e-03 V
+  Percentage drop  : 1.34 %
+  Net              : VSS
+  Worstcase IR drop: 9.91e-03 V
+  Percentage drop  : 1.42 %
+
+The drop analysis loads every instance with the power check's figure, and
+each SRAM also with the limits' ``macro_mw``, which the sign-off command
+adds to the SRAM's own Liberty power. The following table gives those
+loads from the run's power instance table (``power/instances.tsv``) and the
+drop script's instance powers. The added share is kept as margin.
+
+===================  =====  ===================  ===========  ================
+Instance             Count  Liberty power, each  Added, each  Drop load, each
+===================  =====  ===================  ===========  ================
+``fakeram_256x64``   16     2.83 to 2.84 mW      4.5 mW       7.33 to 7.34 mW
+``fakeram7_128x64``  4      2.82 mW              2.0 mW       4.82 mW
+``txu_front``        1      .                    .            13.40 mW
+other cells          .      .                    .            19.7 mW in all
+total                .      .                    .            169.7 mW
+===================  =====  ===================  ===========  ================
+
+The maps ``doc/images/drop_VDD_cb670a0.png`` and ``drop_VSS_cb670a0.png``
+(``scripts/drop_map.py`` on the run's voltage tables) show the drop of
+this layout, and ``drop_VDD_d1de01f.png`` and ``drop_VSS_d1de01f.png`` that
+of the first sign-off, on a scale of 0 to 25 mV, with points over the
+limit of 17.5 mV drawn white. The worst points are still the SRAMs, at 9
+to 10 mV, against 20.9 and 22.3 mV before.
