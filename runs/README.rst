@@ -39,6 +39,7 @@ overflow trials    eeafc4f     both       global route  +12.1     0       -     
 revision A         cb670a0     txu_front  final         +30.4     0       +7.9   10        0     9,101   ``closure_layout.rst``
 revision A         cb670a0     top        final         +70.1     0       +8.3   48        0     16,776  ``closure_layout.rst``
 front sign-off 4   cb670a0     txu_front  sign-off      +38.4     0       +7.6   -         0     9,101   ``txu_front_signoff.rst``
+top sign-off 2     cb670a0     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``bayfield_txu_signoff.rst``
 ECO 1 trial        82a8996     txu_front  final         +16.2     0       +16.8  -         0     9,125   ``eco_flow.rst``
 ECO 2 trial        82a8996     txu_front  final         +16.1     0       +16.8  -         0     9,145   ``eco_flow.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================

@@ -118,3 +118,67 @@ The run noted the following, among others.
   output queue (``txu_outq.sv`` line 124).
 - The DRC deck ran on 156 of the die's 780 windows. 116,253 markers lie in
   15 rules that stock blocks break too and are not judged.
+
+
+5. Revision A whole run
+=======================
+
+The top's layout of commit cb670a0 (revision A, with the denser M8 and M9
+mesh, the square bump array, the pins on two layers an edge, the spread
+placement, the balanced chains and the spares) was signed off whole on
+commit 3d70846, whose layouts are those of cb670a0, after the partition's
+whole run had passed and been recorded (``signoff run
+signoff/bayfield_txu.toml -j 8 --record``, 96 minutes, with a CI run and
+the ECO stages beside it)::
+
+  SIGNOFF PASS bayfield_txu: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The drop, which failed in the first whole run, passed at 1.34% on VDD and
+1.42% on VSS (top drop record), and the levels check passed against the
+partition's run on record. The goals check passed both goals, 2.0 cycles
+a quad (1.921 measured) and the die of 75,581 um2 (75,580 um2). The
+following table gives the worst path of each mode, corner and check, from
+the timing reports of the run. Slack is in ps.
+
+=====  ======  =====  ========  ===============================================================
+Mode   Corner  Check  Slack     Worst path
+=====  ======  =====  ========  ===============================================================
+func   SS      setup  +73.7     ``fill_valid`` to a copy of the fill buffer's head clock gate
+func   TT      setup  +166.5    as at SS
+func   FF      setup  +220.3    as at SS
+func   SS      hold   +16.9     ``u_outq.g_entry[5].g_slot[7].texel[13]`` to
+                                ``u_outq.g_entry[2].fetch[1]``
+func   TT      hold   +13.7     as at SS
+func   FF      hold   +8.4      ``u_outq.g_entry[5].g_slot[7].texel[8]`` to
+                                ``u_outq.g_entry[4].g_slot[7].texel[8]``
+shift  SS      setup  +5,515.3  ``filter_ready`` to ``u_outq.entry_complete[8]``
+shift  FF      setup  +5,715.4  as at SS
+=====  ======  =====  ========  ===============================================================
+
+Hold in ``shift`` equals hold in ``func`` at each corner, and shift setup
+is +5,642.8 ps at TT. The run's other figures are given in the following
+table.
+
+==============================  ==================================
+Figure                          Value
+==============================  ==================================
+cells after synthesis           69,059
+placed cells, cell area         110,622, 16,776 um2
+die                             386.64 x 195.48 um, 75,580 um2
+utilization                     58.7%
+timed endpoints                 83,876
+clock latency, skew, SS         361 ps, 39.4 ps
+clock slew at the registers     24.7 ps
+power on the workload, TT       169.7 mW, 150.0 mW of it in the
+                                SRAMs and the partition
+static drop, VDD and VSS        1.34% (9.41 mV), 1.42% (9.91 mV)
+router violations, DRC          0, 0
+lines and branches covered      99.7%, 99.0%
+mutants caught                  28 of 30, 20 of 20 in control
+gate-level runs                 24 of 24
+==============================  ==================================
+
+The two mutants that survive are the scheduler's next-group mutant and
+the invalidation's ``!inval_done`` mutant, both recorded with their
+reasoning in the testbench record.
