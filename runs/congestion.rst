@@ -66,11 +66,16 @@ the north and south).
 4. What remains
 ===============
 
-The partition keeps 2 edges, each one track over, where the scheduler's
-select logic meets the merger's outputs (x = 40 um, y = 151 um, vertical),
-and the top keeps 4, each one track over, in the output queue (x = 288 to
-294 um, y = 66 to 68 um, horizontal). Padding the scheduler alone, a wider
-partition and more padding at the top each moved the count by one or two
-edges or made it worse, and cost slack. These edges are listed as open in
-``signoff/pending`` with their figures. Detailed routing of these layouts
-is recorded in the layout record of the closing runs.
+The best runs above kept 2 edges in the partition and 4 at the top, each
+one track over. The signed-off layouts of revision A (commit cb670a0),
+made with the same settings after the footprint lengths were kept for
+ECO 1 and the invalidation's clear was changed, end global routing with
+10 edges in the partition and 48 at the top, each one track over, in the
+scheduler's select logic and in the output queue, with 0.0% of either die
+above what detailed routing can fill. The count swings that much with
+small netlist changes at fixed settings, so it is read as the router's
+noise around a layout that is close to its capacity in those two places.
+Padding the scheduler alone, a wider partition and more padding at the top
+each moved it by a few edges or made it worse, and cost slack. Detailed
+routing of every layout ended without a violation. The overflow stands in
+``signoff/pending`` with these figures.
