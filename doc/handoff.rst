@@ -1,0 +1,113 @@
+..
+   ============================================================================
+   handoff.rst : integration and test notes of the block
+   ============================================================================
+
+=====================================
+Bayfield-TXU integration notes
+=====================================
+
+1. Deliverable
+==============
+
+The block ``bayfield_txu`` is delivered as a hard macro of 386.64 x 195.48
+um in ASAP7, with its partition ``txu_front`` merged into its GDS. Revision
+A is the RTL of section 15 of the design specification with the cache
+invalidation. Revision B adds ECO 1 and ECO 2 (design specification,
+section 14) and is delivered once its layout has been signed off. The
+views are written by ``make views`` and listed with their checksums in the
+views' manifest.
+
+2. Clocks and resets
+====================
+
+``clk`` runs at 1.0 GHz and ``axi_clk`` at 500 MHz. Every rising edge of
+``axi_clk`` must be aligned to a rising edge of ``clk`` at the block's
+ports, because paths between the two domains are timed synchronously with
+a period of 1 ns and carry no synchronizer (design specification, section
+9). The constraints take both clocks from ideal sources at the ports, with
+30 ps of setup and 8 ps of hold uncertainty. An integration that cannot
+hold the two clocks aligned within that uncertainty must treat the block
+as unsupported.
+
+Each reset is active low and asynchronous to assert. The block releases
+each through its own two-flop synchronizer (``u_core_reset`` on ``clk``,
+``u_axi_reset`` on ``axi_clk``), so no reset needs to be synchronized
+outside. ``rst_n`` must stay low for at least 4 cycles of ``clk``
+(interface specification, section 4).
+
+3. Port budgets
+===============
+
+Budgets count from the mean clock arrival at the port registers, and
+every input is taken as driven by a BUFx4 and every output as loading
+4 fF. The following table gives the external delay that the block leaves
+to the system, for setup, by interface. Hold needs 0 ps outside.
+
+======================  =====  =======  =========================
+Ports                   Edge   Clock    External delay, in and out
+======================  =====  =======  =========================
+``quad_*``              west   clk      400 ps
+``filter_*``            east   clk      400 ps
+``miss_*``, ``fill_*``  north  clk      550 ps
+``s_axi_*``             south  axi_clk  900 ps
+others in ``func``      south  own      50% of the period
+every port, ``shift``   .      own      40% of the period
+======================  =====  =======  =========================
+
+The views' pin list gives each pin's edge, layer and place.
+
+4. Floorplan and power
+======================
+
+A square keep-out of 38.34 x 38.34 um stands at the block's northeast
+corner. It holds no cell, pin or wire on M1 to M7, and the system may
+route through it on those layers. The block's supply straps on M8 and M9
+run across it. The block routes signals on M1 to M7
+and uses M8 and M9 for its supply mesh (2 um straps at a 10 um pitch a
+net).
+
+The drop analysis assumed 50 bumps of 24 um on a 40 um square pitch, 10
+columns by 5 rows centred on the die (x from 13.3 um and y from 17.74 um),
+checkered VDD and VSS, each fed onto the M9 straps of its net under the
+pad. The package must land supply bumps there or closer. The power and
+drop of revision A, from its sign-off, are given in the following table.
+
+==========================  ================================
+Figure                      Value
+==========================  ================================
+power on the workload, TT   169.7 mW
+of which in the SRAMs       136.6 mW, with the added margin
+static drop, VDD            1.34% (9.41 mV)
+static drop, VSS            1.42% (9.91 mV)
+==========================  ================================
+
+5. Test
+=======
+
+The block has 16 scan chains, all inverting at every stage (ASAP7's scan
+flip-flop has only an inverted output), shifted with ``scan_en`` high at
+100 MHz on both clocks. ``scan_en`` is low in function. The chains are
+given in the following table. The views' scan description lists the
+order of the flip-flops in each chain.
+
+=======  ===========  ===========  =============================================
+Chains   Clock        Length       Path
+=======  ===========  ===========  =============================================
+0 to 7   ``clk``      2,020-2,021  the partition's chain (1,367 or 1,368), then
+                                   653 flip-flops at the top
+8 to 14  ``clk``      2,020-2,021  the top alone
+15       ``axi_clk``  154          the AXI slave
+=======  ===========  ===========  =============================================
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The clock gates
+take ``scan_en`` as their test enable. The reset synchronizers'
+flip-flops are not on a chain.
+
+6. Open items
+=============
+
+Every item still open stands in the project's pending list with its
+figure and cause. At the time of this note those are the global-route
+overflow left in the revision A layouts and the ECOs, which are not yet
+applied to the routed databases.

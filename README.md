@@ -12,54 +12,74 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit d1de01f
-(specification, section 15), and both levels are laid out from it to GDS.
-Each level has had a whole sign-off run in both modes on that layout:
+Revision A is **signed off at both levels** on the layouts of commit
+cb670a0: each level ended `SIGNOFF PASS` in a whole run of the sign-off
+command, the partition first and the top after it (runs/txu_front_signoff.rst,
+runs/bayfield_txu_signoff.rst).
 
-- `txu_front`: `SIGNOFF PASS`, 26 checks passed (its third whole run).
-- `bayfield_txu`: 27 checks passed, and the static drop failed (2.98% on
-  VDD, 3.19% on VSS, against 2.5%). Its levels check failed in that run
-  because the partition's run then on record had failed on a stale pending
-  row; after the partition's pass it passed in a partial run.
+- `txu_front`: `SIGNOFF PASS`, 26 checks passed, on commit cb670a0.
+- `bayfield_txu`: `SIGNOFF PASS`, 29 checks passed, on commit 3d70846,
+  whose layouts are those of cb670a0 (the commits between them add
+  records and bench cases only).
 
-The whole runs used the bench of commit bbaaf1b. The bench has since gained
-directed timing cases for surviving mutants (runs/testbench.rst). With them
-the bench passes on the RTL of both levels in CI, and gate-level simulation
-passes 22 of 22 on each level's synthesized and final netlists (`signoff
-run ... --only gatesim`, commit 1780240).
+Revision A is the RTL frozen at commit d1de01f with two changes named in
+the specification's section 15: the cache invalidation (CTRL.INVALIDATE and
+STATUS.INVALIDATING) and STATUS.BUSY held over the scheduler's registered
+busy flag. Against the first whole runs, the top's drop now passes (denser
+M8 and M9 mesh, bumps on a square 40 um array), the 15 `clk` scan chains
+are balanced (each of chains 0 to 7 continues through a top segment),
+spare gates stand beside four units, and the partition keeps the
+registered footprint lengths that ECO 1 reads.
 
-The project's own checks passed on the routed netlists: scan flush on all
-16 chains, the four-state reset simulation and flat timing across the
-hierarchy. The top's floorplan check fails its scan balance, because the
-top's chains are twice as long as the partition's.
+The project's own checks pass on the signed-off netlists: the scan flush on
+all 16 chains, the four-state reset simulation on the RTL and both final
+netlists, the floorplan check with its scan balance (0.0% spread), the
+Vt share and the select loop's margin. Flat timing across both levels is
+in runs/closure_layout.rst.
+
+Still open, each in [signoff/pending](signoff/pending) or the records:
+
+- Global routing of both signed-off layouts ends with edges over capacity
+  (10 in the partition, 48 at the top, one track each); detailed routing
+  is clean (runs/congestion.rst).
+- Revision B (ECO 1 and ECO 2) is applied to the routed partition as
+  scripted stages and proved equal to its RTL (runs/eco_flow.rst), but has
+  not yet been signed off whole with the top. `make views` writes the
+  block's hand-off views, but its first run on revision A had not finished
+  the SPEF and SDC read-backs (runs/views.rst). Revision B's views and
+  release 1.0 are not made.
+- Two mutants survive at the top and are argued unobservable at the ports
+  (runs/testbench.rst, section 4).
+- `make signoff` has not been run end to end from a clean checkout.
 
 The figures below name the commit and the run that made them; the runs are
-recorded in [runs/](runs/README.rst), and every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 | testbench `workload`, sign-off runs of d1de01f |
+| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, sign-off runs of cb670a0 |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
-| Core clock 1.0 GHz, setup at SS, partition | WNS at least 0 | +32.9 ps | partition sign-off, d1de01f |
-| Core clock 1.0 GHz, setup at SS, top | WNS at least 0 | +54.5 ps | top sign-off, d1de01f |
-| Hold at FF, partition and top | at least 0 | +5.6 ps, +7.4 ps | same runs |
-| Flat timing, both netlists, every mode and corner | at least 0 | setup +32.2 ps (SS), hold +5.6 ps (FF) | `make flat-timing`, d1de01f |
-| Select loop margin for ECO 2 | 100 ps | +136.1 ps | partition sign-off parasitics, d1de01f |
-| Static IR drop, partition | 0.5% | 0.07% at 13.5 mW | partition sign-off `ir`, d1de01f |
-| Static IR drop, top | 2.5% | 2.98% VDD, 3.19% VSS (fails) | top sign-off `ir`, d1de01f |
-| DRC and LVS, both levels | clean | pass | sign-off runs, d1de01f |
-| Gate-level simulation, both levels | every run | 22 of 22 on each level | sign-off runs, d1de01f; again with the later bench, 1780240 |
-| SLVT share | at most 32% | 4.3% partition, 1.7% top (routed) | `scripts/vt_share.py`, d1de01f |
-| Starting utilization | 44% | 43.9% (49.2% once placed) | `flow/outline.py` and `scripts/check_floorplan.py`, d1de01f |
-| Scan chains balanced within a clock | 10% | 51.2% between the levels' chains (fails) | `scripts/check_floorplan.py`, d1de01f |
-| Outline at freeze | 44% start | die 386.64 x 195.48 um, partition 65.88 x 180.36 um | `flow/outline.py`, d1de01f |
-| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.9% top | sign-off `coverage`, d1de01f |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 partition, 28 of 30 and 20 of 20 top | sign-off `mutants` in CI on a clean clone, a4e9b4b |
-| Cells per level | at most 66,000, twice the 33,000 first planned for each level | 48,098 partition, 69,062 top | synthesis, d1de01f |
-| Power on the workload, TT | - | 168.8 mW, 150.1 mW of it in the SRAMs | top sign-off `power`, d1de01f |
+| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat (616 in the directed run) | `make hit-latency`, RTL, 1720ab8 |
+| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +38.4 / +268.3 / +326.4 ps at SS / TT / FF | partition sign-off, cb670a0 |
+| Core clock 1.0 GHz, setup, top | WNS at least 0 | +73.7 / +166.5 / +220.3 ps at SS / TT / FF | top sign-off, cb670a0 |
+| Hold, partition and top | at least 0 | +7.6 ps and +8.4 ps at FF (worst corner) | same runs |
+| Select loop margin for ECO 2 | 100 ps | +128.4 ps (revision B after ECO 2: +77.0 ps, flow parasitics) | `make select-loop`, cb670a0 |
+| Static IR drop, partition | 0.5% | 0.078% at 13.4 mW | partition sign-off `ir`, cb670a0 |
+| Static IR drop, top | 2.5% | 1.34% VDD, 1.42% VSS at 169.7 mW | top sign-off `ir`, cb670a0 |
+| Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `goals`, cb670a0 |
+| DRC and LVS, both levels | clean | pass | sign-off runs, cb670a0 |
+| Gate-level simulation, both levels | every run | 24 of 24 on each level | sign-off runs, cb670a0 |
+| SLVT share | at most 32% | 2.0% partition, 4.1% top (routed) | `scripts/vt_share.py`, cb670a0 |
+| Starting utilization | 44% | 44.0% (49.4% once placed) | `flow/outline.py` and `scripts/check_floorplan.py`, cb670a0 |
+| Scan chains balanced within a clock | 10% | 0.0% (2,020 to 2,021 flip-flops on the 15 `clk` chains) | `scripts/check_floorplan.py`, cb670a0 |
+| Global routing without overflow | none | 10 edges partition, 48 top (open) | flow `5_1_grt`, cb670a0 |
+| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 99.0% top | sign-off `coverage`, cb670a0 |
+| Mutants caught | 26 of 30, 14 of 20 | all drawn partition, 28 of 30 and 20 of 20 top | sign-off `mutants`, cb670a0 |
+| Cells per level | at most 66,000, twice the 33,000 first planned for each level | 48,080 partition, 69,059 top | synthesis, cb670a0 |
+| ECO size | at most 1.5% of instances each | ECO 1 0.23%, ECO 2 0.39% | `scripts/eco_count.py`, cb670a0 |
+| Power on the workload, TT | - | 169.7 mW, 150.0 mW of it in the SRAMs and the partition | top sign-off `power`, cb670a0 |
 
 ## Building
 
@@ -74,7 +94,8 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the checks run at every landing (the test command) |
 | `make place-front`, `make final-front`, `make abstract-front` | the partition through placement, to GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement and to GDS |
-| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency` | the project's own checks |
+| `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
+| `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the own checks (outside CI, about 3 hours) |
 | `make images` | layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
@@ -90,4 +111,5 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 - [Design specification](doc/specification.rst)
 - [Interface specification](doc/interface.rst)
 - [Plan review](doc/design_review.rst)
+- [Integration notes](doc/handoff.rst)
 - [Runs](runs/README.rst)
