@@ -110,7 +110,38 @@ placement is 49.4% of the core less the keep-out. SLVT is 2.0% of the
 partition's standard cells and 4.1% of the top's after routing
 (``scripts/vt_share.py``).
 
-6. Pictures
+6. Own checks on the signed-off netlists
+=========================================
+
+The scan flush (``make scan-front`` and ``make scan-top`` with each
+level's ``6_final.v``) passed 8 of 8 chains in the partition and 16 of 16
+at the top, and the four-state reset simulation (``make reset-x`` and
+``make reset-x-netlist``) found every control output known for 400 cycles
+after reset on the RTL and on both final netlists.
+
+Flat timing (``make flat-timing``, both levels' netlists and sign-off
+parasitics in one session a mode and corner) passed in every mode and
+corner. The following table gives its worst slack against each level's
+own sign-off. Slack is in ps.
+
+=====  ======  ==========  ==========  =========  =========
+Mode   Corner  Flat setup  Top setup   Flat hold  Top hold
+=====  ======  ==========  ==========  =========  =========
+func   SS      +36.6       +73.7       +16.9      +16.9
+func   TT      +163.8      +166.5      +12.7      +13.7
+func   FF      +218.5      +220.3      +7.6       +8.4
+shift  SS      +5,513.1    +5,515.3    +16.9      +16.9
+shift  FF      +5,713.7    +5,715.4    +7.6       +8.4
+=====  ======  ==========  ==========  =========  =========
+
+The worst flat paths lie inside the partition, where flat timing equals the
+partition's own sign-off in hold (+17.7, +12.7 and +7.6 ps at SS, TT and
+FF) and is within 2 ps in setup at SS (+36.6 against +38.4 ps). Across the
+boundary the worst setup is +198.7 ps (``u_sched.alloc_valid`` to the
+output queue) and the worst hold +12.6 ps (``quad_data[269]`` into the
+LOD unit's skid register), both at the corners named.
+
+7. Pictures
 ===========
 
 ``doc/images/bayfield_txu.png`` shows the routed top and
