@@ -107,8 +107,10 @@ at SS with the partition's sign-off parasitics and constraints
 (``runs/txu_front_signoff.rst``). The four-state reset simulation of R12
 passed on the RTL and on both final netlists (``runs/frozen_layout.rst``).
 For R13, the partition's static drop is 0.07% against its 0.5%, and the
-top's is 2.98% on VDD and 3.19% on VSS against its 2.5%, a miss listed in
-``signoff/pending``.
+top's is 2.98% on VDD and 3.19% on VSS against its 2.5%. On the revision A
+layouts (commit cb670a0) every run named above passed again in both
+levels' whole sign-off runs, the select loop has +128.4 ps, and the drops
+are 0.078% and 1.34% (VDD) and 1.42% (VSS), within their limits.
 
 2. Second review
 ================
@@ -148,7 +150,38 @@ state of the design.
    * - S5
      - major
      - Cached texels cannot be invalidated without a core reset.
-     - Fixed after the freeze: CTRL.INVALIDATE drains the unit and clears every valid bit, with
-       STATUS.INVALIDATING and a four-phase pair across the partition boundary (interface
-       specification, cache invalidation). Covered by the testbench's ``invalidate`` run.
-     - Not built yet.
+     - After the freeze, CTRL.INVALIDATE drains the unit and clears every valid bit, with STATUS.INVALIDATING and a four-phase pair across the partition boundary (interface specification, cache invalidation).
+     - ``invalidate``: new texels after a memory change, misses outstanding with ``filter_ready`` low, core and AXI resets, a quad offered during the drain, CTRL writes.
+
+3. Review of the cache invalidation
+===================================
+
+The invalidation of case S5 changed the architecture after the freeze, so
+its specification was read again against cases worked through the RTL and
+the testbench. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - T1
+     - major
+     - The last beat waits in the output register with ``filter_ready`` low. Its entry is already free, so the partition raises its request, the top clears the tags, and INVALIDATING falls and quads are taken while a beat of the old texels is still in the unit.
+     - The top's clear also waits for ``filter_valid`` low (commit dcb0c47).
+     - ``invalidate``: misses outstanding with ``filter_ready`` low (failed 7 times before the fix).
+   * - T2
+     - minor
+     - The scheduler's busy flag is registered, so STATUS.BUSY read 0 for the cycle in which a window passed from the merger into an empty scheduler, and a drain that trusted it could start a cycle early.
+     - BUSY also covers the cycle after the busy terms fall, and the invalidation's request waits for two drained cycles in a row.
+     - ``invalidate`` and ``registers``.
+   * - T3
+     - minor
+     - A core reset of one cycle could end the partition's request a cycle after the top's reset, which gives one spurious clear of an empty cache.
+     - ``rst_n`` must stay low for at least 4 cycles of ``clk`` (interface specification, resets).
+     - Stated only. No run holds the reset for fewer cycles.
+
