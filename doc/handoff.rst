@@ -104,10 +104,31 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The clock gates
 take ``scan_en`` as their test enable. The reset synchronizers'
 flip-flops are not on a chain.
 
-6. Open items
+6. Revision B against revision A
+================================
+
+Revision B changes the partition alone, and its ports do not change, so
+the top reaches it through the partition's new views and GDS. The
+following table gives each ECO's change to the routed partition of
+revision A (``scripts/eco_count.py``, run record of the ECO stages).
+
+=====  =====================================  =======  =======  =========  =================
+ECO    Change                                 Added    Removed  Share      New flip-flops
+=====  =====================================  =======  =======  =========  =================
+1      collapse guard in ``txu_lod``          122      27       0.23%      none
+2      age override in ``txu_sched``          242      4        0.39%      3, on existing
+                                                                           leaves and chains
+=====  =====================================  =======  =======  =========  =================
+
+Pins, the outline and the clock tree are unchanged by both, and each
+routed netlist is proved equal to its patched RTL. The select loop keeps
++77.0 ps at SS after ECO 2. Scan chain 2 of the partition grows by ECO
+2's three flip-flops, to 1,371.
+
+7. Open items
 =============
 
 Every item still open stands in the project's pending list with its
 figure and cause. At the time of this note those are the global-route
-overflow left in the revision A layouts and the ECOs, which are not yet
-applied to the routed databases.
+overflow left in the revision A layouts, and revision B's whole sign-off
+at the top with its new partition.
