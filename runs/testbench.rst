@@ -357,6 +357,14 @@ still exits with 0, so the script also fails a run on an ``%Error`` line
 in its log. The ``registers`` and ``golden`` runs time no beat on either
 copy and passed.
 
+On the bench of commit 1720ab8, with the mutant and ECO cases in the
+directed run, ``make hit-latency HIT_LATENCY_LEVELS="rtl final"`` passed
+all 12 runs on the RTL: 647 beats timed in the directed run, 563 in the
+workload run, 3,976 and 5,976 in the peak runs, 1 to 11 in the random,
+reset and invalidation runs, and none in the registers, AXI reset and
+golden runs, every one at 6 cycles. The RTL build took about 45 minutes
+on one compiler process beside the sign-off runs.
+
 6. Cache invalidation
 =====================
 

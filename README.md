@@ -61,7 +61,7 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|
 | Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, sign-off runs of cb670a0 |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
-| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat (616 in the directed run) | `make hit-latency`, RTL, 1720ab8 |
+| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 12 runs (647 beats in the directed run); gate level not yet run | `make hit-latency`, RTL, 1720ab8 |
 | Core clock 1.0 GHz, setup, partition | WNS at least 0 | +38.4 / +268.3 / +326.4 ps at SS / TT / FF | partition sign-off, cb670a0 |
 | Core clock 1.0 GHz, setup, top | WNS at least 0 | +73.7 / +166.5 / +220.3 ps at SS / TT / FF | top sign-off, cb670a0 |
 | Hold, partition and top | at least 0 | +7.6 ps and +8.4 ps at FF (worst corner) | same runs |
