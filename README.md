@@ -34,8 +34,9 @@ registered footprint lengths that ECO 1 reads.
 The project's own checks pass on the signed-off netlists: the scan flush on
 all 16 chains, the four-state reset simulation on the RTL and both final
 netlists, the floorplan check with its scan balance (0.0% spread), the
-Vt share and the select loop's margin. Flat timing across both levels is
-in runs/closure_layout.rst.
+Vt share and the select loop's margin. Flat timing across both levels
+passes in every mode and corner (func SS setup +36.6 ps, FF hold +7.6 ps,
+runs/closure_layout.rst).
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
 
@@ -48,8 +49,10 @@ Still open, each in [signoff/pending](signoff/pending) or the records:
   block's hand-off views, but its first run on revision A had not finished
   the SPEF and SDC read-backs (runs/views.rst). Revision B's views and
   release 1.0 are not made.
-- Two mutants survive at the top and are argued unobservable at the ports
-  (runs/testbench.rst, section 4).
+- Two mutants survive at the top and are argued unobservable at the ports,
+  without a complete proof (runs/testbench.rst, section 4).
+- The hit-latency check passes on the RTL and has not yet been run on the
+  netlists (runs/testbench.rst, section 5).
 - `make signoff` has not been run end to end from a clean checkout.
 
 The figures below name the commit and the run that made them; the runs are
