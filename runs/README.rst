@@ -40,6 +40,7 @@ revision A         cb670a0     txu_front  final         +30.4     0       +7.9  
 revision A         cb670a0     top        final         +70.1     0       +8.3   48        0     16,776  ``closure_layout.rst``
 front sign-off 4   cb670a0     txu_front  sign-off      +38.4     0       +7.6   -         0     9,101   ``txu_front_signoff.rst``
 top sign-off 2     cb670a0     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``bayfield_txu_signoff.rst``
+rev. B sign-off    ceb62b9     txu_front  sign-off      +38.3     0       +7.1   -         0     9,135   ``eco_flow.rst``
 ECO 1 trial        82a8996     txu_front  final         +16.2     0       +16.8  -         0     9,125   ``eco_flow.rst``
 ECO 2 trial        82a8996     txu_front  final         +16.1     0       +16.8  -         0     9,145   ``eco_flow.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================

@@ -163,7 +163,41 @@ parasitics, so the 10% that revision A kept (+128.4 ps at sign-off) is
 what lets it close. Neither ECO has had a whole sign-off run yet, and the
 top has not been signed off with revision B's partition.
 
-6. Open points
+6. Revision B sign-off of the partition
+=======================================
+
+Revision B's partition (the ECO 2 result of section 5) was signed off
+whole (``signoff run signoff/txu_front_rev_b.toml -j 6 --record``, 33
+minutes, on commit ceb62b9), with its [frozen] table against the ECO 1
+layout::
+
+  SIGNOFF PASS txu_front_rev_b: 27 passed; not applicable: macros,
+    antenna, rebuilt, levels, goals, faults, record
+  PASS  frozen       6 of 6 items passed
+          note: clock_tree: frozen.except allows 3 changes
+
+The frozen check counted 242 cells added, 4 removed, 2 moved (the spare
+gates used) and none resized, with 486 nets rerouted, as the ECO count
+did. The following table gives the run's slack against revision A's
+whole run. Slack is in ps.
+
+======  ==============  ==============  ==============  ==============
+Corner  Setup, rev. A   Setup, rev. B   Hold, rev. A    Hold, rev. B
+======  ==============  ==============  ==============  ==============
+SS      +38.4           +38.3           +17.7           +17.4
+TT      +268.3          +268.4          +12.7           +12.7
+FF      +326.4          +325.2          +7.6            +7.1
+======  ==============  ==============  ==============  ==============
+
+Shift setup is +5,559.4 ps at SS. The drop is 0.078% at 13.6 mW, every
+drawn mutant was caught, lines and branches are covered in full, and
+gate-level simulation passed 22 of 22 runs. With this run's parasitics
+(``make select-loop LOOP_RUN=build/signoff/txu_front_rev_b``) the select
+loop has +90.5 ps at SS, against +128.4 ps in revision A, so ECO 2 costs
+it 38 ps. ECO 1's own layout was not signed off whole, and the top was not
+signed off with revision B's partition.
+
+7. Open points
 ==============
 
 * In the trial of sections 1 to 4 the select loop of revision A had

@@ -32,3 +32,20 @@ txu_front,setup_slack_ns,0.038415
 txu_front,synth_cells,48080
 txu_front,timed_endpoints,44754
 txu_front,wire_length_um,353993
+txu_front_rev_b,bench_cycles_per_quad,1.895
+txu_front_rev_b,bench_head_wait_max,4
+txu_front_rev_b,bench_peak2_cycles_per_quad,1.005
+txu_front_rev_b,bench_peak4_cycles_per_quad,2.01
+txu_front_rev_b,bench_peak_cycles_per_quad,1.005
+txu_front_rev_b,cell_area_um2,9134.53
+txu_front_rev_b,core_area_um2,12663.6
+txu_front_rev_b,die_area_um2,13206.7
+txu_front_rev_b,excepted_endpoints,0
+txu_front_rev_b,exceptions,2
+txu_front_rev_b,hold_slack_ns,0.007063
+txu_front_rev_b,period_ns,1
+txu_front_rev_b,power_mw,13.6033
+txu_front_rev_b,setup_slack_ns,0.038339
+txu_front_rev_b,synth_cells,48253
+txu_front_rev_b,timed_endpoints,44766
+txu_front_rev_b,wire_length_um,357913

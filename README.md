@@ -44,8 +44,9 @@ Still open, each in [signoff/pending](signoff/pending) or the records:
   (10 in the partition, 48 at the top, one track each); detailed routing
   is clean (runs/congestion.rst).
 - Revision B (ECO 1 and ECO 2) is applied to the routed partition as
-  scripted stages and proved equal to its RTL (runs/eco_flow.rst), but has
-  not yet been signed off whole with the top. `make views` writes the
+  scripted stages, proved equal to its RTL, and its partition ends
+  `SIGNOFF PASS` (27 checks, frozen included, commit ceb62b9,
+  runs/eco_flow.rst). The top has not been signed off with it yet. `make views` writes the
   block's hand-off views, but its first run on revision A had not finished
   the SPEF and SDC read-backs (runs/views.rst). Revision B's views and
   release 1.0 are not made.
@@ -68,7 +69,7 @@ recorded in [runs/](runs/README.rst).
 | Core clock 1.0 GHz, setup, partition | WNS at least 0 | +38.4 / +268.3 / +326.4 ps at SS / TT / FF | partition sign-off, cb670a0 |
 | Core clock 1.0 GHz, setup, top | WNS at least 0 | +73.7 / +166.5 / +220.3 ps at SS / TT / FF | top sign-off, cb670a0 |
 | Hold, partition and top | at least 0 | +7.6 ps and +8.4 ps at FF (worst corner) | same runs |
-| Select loop margin for ECO 2 | 100 ps | +128.4 ps (revision B after ECO 2: +77.0 ps, flow parasitics) | `make select-loop`, cb670a0 |
+| Select loop margin for ECO 2 | 100 ps | +128.4 ps; revision B after ECO 2 +90.5 ps | `make select-loop` on each sign-off, cb670a0 and ceb62b9 |
 | Static IR drop, partition | 0.5% | 0.078% at 13.4 mW | partition sign-off `ir`, cb670a0 |
 | Static IR drop, top | 2.5% | 1.34% VDD, 1.42% VSS at 169.7 mW | top sign-off `ir`, cb670a0 |
 | Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `goals`, cb670a0 |
