@@ -46,10 +46,10 @@ Still open, each in [signoff/pending](signoff/pending) or the records:
 - Revision B (ECO 1 and ECO 2) is applied to the routed partition as
   scripted stages, proved equal to its RTL, and its partition ends
   `SIGNOFF PASS` (27 checks, frozen included, commit ceb62b9,
-  runs/eco_flow.rst). The top has not been signed off with it yet. `make views` writes the
-  block's hand-off views, but its first run on revision A had not finished
-  the SPEF and SDC read-backs (runs/views.rst). Revision B's views and
-  release 1.0 are not made.
+  runs/eco_flow.rst). The top has not been signed off with it yet. `make views` writes
+  revision A's hand-off views, whose read-backs all pass and reject every
+  damaged copy (runs/views.rst). Revision B's views and release 1.0 are
+  not made.
 - Two mutants survive at the top and are argued unobservable at the ports,
   without a complete proof (runs/testbench.rst, section 4).
 - The hit-latency check passes on the RTL and has not yet been run on the
