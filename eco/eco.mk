@@ -147,3 +147,61 @@ equiv-eco1-front equiv-eco2-front: EQUIV_RESETS       = rst_n=0
 equiv-eco1-front equiv-eco2-front: EQUIV_RESET_CYCLES = 2
 equiv-eco1-front equiv-eco2-front: EQUIV_CONSTANTS    = scan_en=0
 equiv-eco1-front equiv-eco2-front: EQUIV_REMOVE_PORTS = scan_out
+
+# ----------------------------------------------------------------------------
+# Views of revision B's partition
+# ----------------------------------------------------------------------------
+# One session a corner, from constraints without the port driver, as for
+# revision A's abstract.
+.PHONY: abstract-front-rev-b final-top-rev-b
+
+ECO2_ABSTRACT       := $(ECO2_FRONT)/abstract
+ECO2_ABSTRACT_VIEWS := $(ECO2_ABSTRACT)/txu_front.lef \
+  $(foreach corner,slow typ fast,$(ECO2_ABSTRACT)/txu_front_$(corner).lib)
+
+abstract-front-rev-b: $(ECO2_ABSTRACT_VIEWS)
+
+$(ECO2_ABSTRACT_VIEWS) &: $(ECO2_FRONT)/final/final.def flow/abstract.tcl
+	mkdir -p $(ECO2_ABSTRACT)
+	grep -v '^set_driving_cell' $(call ECO_RESULTS,$(ECO2_FRONT))/6_final.sdc > $(ECO2_ABSTRACT)/views.sdc
+	for corner in slow typ fast; do \
+	  $(call ECO_FLOW,$(ECO2_FRONT)) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(ECO2_ABSTRACT); \
+	done
+
+# ----------------------------------------------------------------------------
+# Top of revision B
+# ----------------------------------------------------------------------------
+# Both ECOs lie inside the partition, whose pins and outline are frozen, so
+# the top's routed database stays as it is. Its final stage is run again
+# with revision B's partition views and GDS. The top's database holds the
+# partition's LEF from revision A, so revision B's must be the same file.
+# The chains that continue from the partition grow by the flops that ECO 2
+# put on them.
+TOP_REV_B         := $(BUILD)/bayfield_txu_rev_b
+TOP_REV_B_RESULTS := $(TOP_REV_B)/place/results/asap7/bayfield_txu/base
+
+TOP_REV_B_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/bayfield_txu/route.mk WORK_HOME=$(TOP_REV_B)/place \
+  OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' ABSTRACT=$(ECO2_ABSTRACT) ADDITIONAL_GDS=$(ECO2_FRONT)/final/final.gds
+
+final-top-rev-b: $(TOP_REV_B)/final/final.def
+
+$(TOP_REV_B)/final/final.def $(TOP_REV_B)/final/final.gds &: $(TOP_FINAL)/final.def \
+    $(ECO2_FRONT)/final/final.gds $(ECO2_ABSTRACT_VIEWS) $(TOP_FINAL_SCRIPTS)
+	cmp $(ABSTRACT)/txu_front.lef $(ECO2_ABSTRACT)/txu_front.lef \
+	  || { echo "revision B's partition LEF differs from revision A's"; exit 1; }
+	rm -rf $(TOP_REV_B)
+	mkdir -p $(TOP_REV_B_RESULTS) $(TOP_REV_B)/final
+	cp $(TOP)/5_route.odb $(TOP)/5_route.sdc $(TOP_REV_B_RESULTS)/
+	$(TOP_REV_B_FLOW) do-finish do-gds
+	lengths=$$(sed -n 's/^PASS flop_scan .*(lengths \([0-9 ]*\)).*/\1/p' $(ECO2_FRONT)/count.txt); \
+	test -n "$$lengths" || { echo "$(ECO2_FRONT)/count.txt gives no chain lengths"; exit 1; }; \
+	awk -v revision_b="$$lengths" 'BEGIN { split(revision_b, grown) } \
+	    NR == FNR { front[$$1] = $$2; next } ($$1 in front) { $$2 += grown[$$1 + 1] - front[$$1] } { print }' \
+	  $(call results,txu_front)/scan_chains.txt $(TOP)/scan_chains.txt > $(TOP_REV_B_RESULTS)/scan_chains.txt
+	cmp $(TOP_FINAL)/final.def $(TOP_REV_B_RESULTS)/6_final.def \
+	  || { echo "revision B's top DEF differs from revision A's"; exit 1; }
+	cp $(TOP_REV_B_RESULTS)/6_final.def $(TOP_REV_B)/final/final.def
+	cp $(TOP_REV_B_RESULTS)/6_final.gds $(TOP_REV_B)/final/final.gds
