@@ -422,7 +422,9 @@ HIT_LATENCY_DIR    ?= $(BUILD)/hit_latency
 HIT_LATENCY_LEVELS ?= rtl synth final
 
 hit-latency:
-	HIT_LATENCY_LIBERTY='$(SLOW_LIBS)' BUILD=$(BUILD) tests/hit_latency.sh $(HIT_LATENCY_DIR) $(HIT_LATENCY_LEVELS)
+	HIT_LATENCY_LIBERTY='$(SLOW_LIBS)' BUILD=$(BUILD) \
+	  HIT_LATENCY_GATE_SIMULATOR='$(SIMULATOR_EXE) sim --seed $(SIMULATION_SEED) $(SIMULATION_OPTIONS)' \
+	  tests/hit_latency.sh $(HIT_LATENCY_DIR) $(HIT_LATENCY_LEVELS)
 
 hit-latency-bad:
 	tests/hit_latency_bad.sh $(HIT_LATENCY_DIR)/bad

@@ -10,6 +10,11 @@
 # libraries for the gate models, HIT_LATENCY_RTL a folder that stands in
 # for rtl/, and HIT_LATENCY_GATE_RUNS the runs (by their plusargs, one a
 # line) taken at gate level in place of every run of design.json.
+#
+# The RTL runs in Verilator, as the sign-off bench does. A netlist level
+# runs in the four-state simulator that HIT_LATENCY_GATE_SIMULATOR names
+# (its command line up to the file list), from all X, because Verilator
+# took over 40 minutes to compile the two netlists and was stopped.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -78,16 +83,20 @@ for level in $levels; do
   fi
   mv "$out/bench.f.new" "$out/bench.f"
 
-  # A netlist level takes many minutes to build, so a build is kept while
-  # the content of its sources is unchanged.
   stamp=$(xargs cat < "$out/bench.f" | sha256sum)
-  if [ -x "$out/obj/bench" ] && [ "$(cat "$out/obj/sources.sha" 2>/dev/null)" = "$stamp" ]; then
+  if [ "$level" != rtl ]; then
+    if [ -z "${HIT_LATENCY_GATE_SIMULATOR:-}" ]; then
+      echo "hit latency: no gate-level simulator is named"
+      results+=("$level|build|.|.|no simulator")
+      failed=$((failed + 1))
+      continue
+    fi
+  elif [ -x "$out/obj/bench" ] && [ "$(cat "$out/obj/sources.sha" 2>/dev/null)" = "$stamp" ]; then
     echo "hit latency: $level is built from the same sources"
   else
     echo "hit latency: building $level"
     rm -rf "$out/obj"
-    # Split the generated code, because one unsplit file of a netlist level
-    # took over 14 GB in the compiler and was killed.
+    # Split the generated code to bound the compiler's memory
     if ! verilator --binary --timing --timescale 1ns/1ps --top-module txu_tb -Itb \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
@@ -110,13 +119,17 @@ for level in $levels; do
     name=$(echo "$args" | sed 's/+test=//; s/ +seed=/_/; s/[^A-Za-z0-9_]/_/g')
     log=$out/$name.log
     # shellcheck disable=SC2086
-    "$out/obj/bench" +verilator+seed+1 $args > "$log" 2>&1
+    if [ "$level" = rtl ]; then
+      "$out/obj/bench" +verilator+seed+1 $args > "$log" 2>&1
+    else
+      $HIT_LATENCY_GATE_SIMULATOR -f "$out/bench.f" --top txu_tb -Itb $args > "$log" 2>&1
+    fi
     code=$?
 
     beats=$(sed -n 's/^hit latency: \([0-9]*\) hit beats timed.*/\1/p' "$log")
     figure=$(sed -n 's/^FIGURE hit_latency_cycles \([0-9]*\)$/\1/p' "$log")
     verdict=pass
-    if [ "$code" -ne 0 ] || grep -q '%Error' "$log" || ! grep -q '^BENCH PASS' "$log"; then
+    if [ "$code" -ne 0 ] || grep -qE '%Error|^ERROR:' "$log" || ! grep -q '^BENCH PASS' "$log"; then
       verdict="fail, exit $code"
     elif grep -q '^hit latency: no hit beat timed' "$log"; then
       beats=0
@@ -125,7 +138,7 @@ for level in $levels; do
     fi
     if [ "$verdict" != pass ]; then
       failed=$((failed + 1))
-      grep -m 2 -E 'Assertion failed|^%Error|^BENCH FAIL' "$log" | sed 's/^/  /'
+      grep -m 2 -E 'Assertion failed|^%Error|^ERROR:|^BENCH FAIL' "$log" | sed 's/^/  /'
     fi
     results+=("$level|$args|${beats:-.}|${figure:-.}|$verdict")
   done
