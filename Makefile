@@ -523,10 +523,11 @@ flat-timing-bad:
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 
-# Both levels to GDS, the sign-off command on each, and the own checks on the
-# final netlists. It runs outside CI.
+# Both revisions to GDS, the sign-off command on each level, and the own
+# checks on the final netlists. It runs outside CI. RELEASE=1 gives the
+# sign-off command its release bars.
 signoff:
-	bash tests/signoff.sh
+	bash tests/signoff.sh $(if $(RELEASE),--release)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,52 +1,107 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : every level to GDS, sign-off and own checks
+# signoff.sh : both revisions to GDS, sign-off and own checks
 # ============================================================================
+#
+# Usage: tests/signoff.sh [--release]
+#
+# The sign-off command runs one level at a time, partitions first, since
+# each top's levels check reads its partition's run. The own checks that
+# read only the layouts run beside the partitions' sign-off, and those that
+# read a sign-off run's exports follow it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/signoff_steps
+JOBS=${SIGNOFF_JOBS:-8}
+RELEASE=
+[ "${1:-}" = --release ] && RELEASE=--release
+
+rm -rf "$OUT"
 mkdir -p "$OUT"
-passed=0
-failed=0
-JOBS=${SIGNOFF_JOBS:-4}
+start_all=$SECONDS
 
 run_step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$OUT/$name.log" 2>&1; then
-    echo "PASS  $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$OUT/summary.txt"
   else
-    echo "FAIL  $name ($((SECONDS - start)) s)"
+    echo "FAIL  $name ($((SECONDS - start)) s)" | tee -a "$OUT/summary.txt"
     tail -25 "$OUT/$name.log" | sed 's/^/      /'
-    failed=$((failed + 1))
   fi
+}
+
+signoff_step() {
+  run_step "signoff_$1" signoff run "signoff/$1.toml" -j "$JOBS" $RELEASE --out "build/signoff/$1"
+  grep -h '^SIGNOFF' "$OUT/signoff_$1.log" | sed "s/^/      /"
 }
 
 FRONT=build/txu_front/place/results/asap7/txu_front/base
 TOP=build/bayfield_txu/place/results/asap7/bayfield_txu/base
+FRONT_B=build/txu_front_rev_b/place/results/asap7/txu_front/base
+TOP_B=build/bayfield_txu_rev_b/place/results/asap7/bayfield_txu/base
+RTL_B=$(python3 -c "import json; print(' '.join(json.load(open('designs/bayfield_txu_rev_b.json'))['files']))")
 
-# Layout of both levels, partition first
-run_step layout make final-front abstract-front final-top images NUM_CORES=8
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Revision A's levels, then ECO 1 and ECO 2 on its routed partition and
+# revision B's top from them
+run_step layout_a make final-front abstract-front final-top images NUM_CORES=8
+run_step layout_b make eco1-front eco2-front abstract-front-rev-b final-top-rev-b NUM_CORES=8
+run_step equiv_eco1 make equiv-eco1-front
+run_step equiv_eco2 make equiv-eco2-front
 
-# The sign-off command, one level at a time; the top's levels check reads the
-# partition's run
-run_step signoff_front signoff run signoff/txu_front.toml    -j "$JOBS" --out build/signoff/txu_front
-run_step signoff_top   signoff run signoff/bayfield_txu.toml -j "$JOBS" --out build/signoff/bayfield_txu
+# ----------------------------------------------------------------------------
+# Own checks on the layouts
+# ----------------------------------------------------------------------------
+layout_checks() {
+  run_step scan_front_a make scan-front SCAN_FRONT_NETLIST=$FRONT/6_final.v
+  run_step scan_top_a   make scan-top SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
+  run_step scan_front_b make scan-front SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_DIR=build/scan_rev_b \
+    SCAN_FRONT_DIR=build/scan_rev_b/txu_front
+  run_step scan_top_b   make scan-top SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_TOP_NETLIST=$TOP_B/6_final.v \
+    SCAN_DIR=build/scan_rev_b SCAN_TOP_DIR=build/scan_rev_b/bayfield_txu
+  run_step reset_x_a    make reset-x
+  run_step reset_x_b    make reset-x RESET_X_RTL="$RTL_B" RESET_X_DIR=build/reset_x_rev_b
+  run_step reset_x_net_a make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
+  run_step reset_x_net_b make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_TOP_NETLIST=$TOP_B/6_final.v \
+    RESET_X_DIR=build/reset_x_rev_b
+  run_step hit_latency  make hit-latency HIT_LATENCY_LEVELS=rtl
+  run_step vt_front_a   python3 scripts/vt_share.py build/txu_front/final/final.def
+  run_step vt_front_b   python3 scripts/vt_share.py build/txu_front_rev_b/final/final.def
+  run_step vt_top       python3 scripts/vt_share.py build/bayfield_txu/final/final.def \
+    --lef build/txu_front/abstract/txu_front.lef
+  # Floorplan and scan targets hold at placement, where utilization starts
+  run_step floorplan_top python3 scripts/check_floorplan.py bayfield_txu build/bayfield_txu/check/bayfield_txu.def \
+    --lef build/txu_front/abstract/txu_front.lef --config flow/bayfield_txu/config.mk \
+    --partition-def build/txu_front/check/txu_front.def
+}
 
-# Own checks on the final netlists and layouts
-run_step scan_front   make scan-front SCAN_FRONT_NETLIST=$FRONT/6_final.v
-run_step scan_top     make scan-top SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
-run_step reset_x      make reset-x
-run_step reset_x_net  make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
-run_step flat_timing  make flat-timing
-run_step vt_front     python3 scripts/vt_share.py build/txu_front/final/final.def
-run_step vt_top       python3 scripts/vt_share.py build/bayfield_txu/final/final.def --lef build/txu_front/abstract/txu_front.lef
-# Floorplan and scan targets hold at placement, where utilization starts
-run_step floorplan_top python3 scripts/check_floorplan.py bayfield_txu build/bayfield_txu/check/bayfield_txu.def \
-  --lef build/txu_front/abstract/txu_front.lef --config flow/bayfield_txu/config.mk --partition-def build/txu_front/check/txu_front.def
+layout_checks &
+checks=$!
 
-echo "$passed passed, $failed failed"
+# ----------------------------------------------------------------------------
+# Sign-off, partitions first
+# ----------------------------------------------------------------------------
+signoff_step txu_front
+signoff_step txu_front_rev_b
+run_step select_loop_a make select-loop
+run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
+wait $checks
+
+signoff_step bayfield_txu
+run_step flat_timing_a make flat-timing
+run_step views_a make views REVISION=a
+
+signoff_step bayfield_txu_rev_b
+run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
+  FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
+run_step views_b make views REVISION=b
+
+passed=$(grep -c '^PASS' "$OUT/summary.txt")
+failed=$(grep -c '^FAIL' "$OUT/summary.txt")
+echo "$passed passed, $failed failed, $(((SECONDS - start_all) / 60)) minutes"
 [ "$failed" -eq 0 ]
