@@ -51,13 +51,13 @@ RTL_B=$(python3 -c "import json; print(' '.join(json.load(open('designs/bayfield
 # revision B's top from them
 run_step layout_a make final-front abstract-front final-top images NUM_CORES=8
 run_step layout_b make eco1-front eco2-front abstract-front-rev-b final-top-rev-b NUM_CORES=8
-run_step equiv_eco1 make equiv-eco1-front
-run_step equiv_eco2 make equiv-eco2-front
 
 # ----------------------------------------------------------------------------
 # Own checks on the layouts
 # ----------------------------------------------------------------------------
 layout_checks() {
+  run_step equiv_eco1   make equiv-eco1-front
+  run_step equiv_eco2   make equiv-eco2-front
   run_step scan_front_a make scan-front SCAN_FRONT_NETLIST=$FRONT/6_final.v
   run_step scan_top_a   make scan-top SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
   run_step scan_front_b make scan-front SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_DIR=build/scan_rev_b \
@@ -69,7 +69,7 @@ layout_checks() {
   run_step reset_x_net_a make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
   run_step reset_x_net_b make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_TOP_NETLIST=$TOP_B/6_final.v \
     RESET_X_DIR=build/reset_x_rev_b
-  run_step hit_latency  make hit-latency HIT_LATENCY_LEVELS=rtl
+  run_step hit_latency  make hit-latency
   run_step vt_front_a   python3 scripts/vt_share.py build/txu_front/final/final.def
   run_step vt_front_b   python3 scripts/vt_share.py build/txu_front_rev_b/final/final.def
   run_step vt_top       python3 scripts/vt_share.py build/bayfield_txu/final/final.def \
