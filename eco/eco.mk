@@ -205,3 +205,14 @@ $(TOP_REV_B)/final/final.def $(TOP_REV_B)/final/final.gds &: $(TOP_FINAL)/final.
 	  || { echo "revision B's top DEF differs from revision A's"; exit 1; }
 	cp $(TOP_REV_B_RESULTS)/6_final.def $(TOP_REV_B)/final/final.def
 	cp $(TOP_REV_B_RESULTS)/6_final.gds $(TOP_REV_B)/final/final.gds
+
+# ----------------------------------------------------------------------------
+# Hit latency of revision B
+# ----------------------------------------------------------------------------
+.PHONY: hit-latency-rev-b
+
+hit-latency-rev-b: rev-b
+	HIT_LATENCY_DESIGN=designs/bayfield_txu_rev_b.json HIT_LATENCY_RTL=$(BUILD)/rev_b/rtl \
+	  HIT_LATENCY_SYNTH_FRONT=$(ECO2_NETLIST) HIT_LATENCY_FINAL_FRONT=$(call ECO_RESULTS,$(ECO2_FRONT))/6_final.v \
+	  HIT_LATENCY_FINAL_TOP=$(TOP_REV_B_RESULTS)/6_final.v \
+	  $(MAKE) --no-print-directory hit-latency HIT_LATENCY_DIR=$(BUILD)/hit_latency_rev_b

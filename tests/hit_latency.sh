@@ -8,8 +8,11 @@
 # LEVEL is rtl, synth or final (all three by default). The netlists are
 # read from BUILD and never made here. HIT_LATENCY_LIBERTY names the cell
 # libraries for the gate models, HIT_LATENCY_RTL a folder that stands in
-# for rtl/, and HIT_LATENCY_GATE_RUNS the runs (by their plusargs, one a
-# line) taken at gate level in place of every run of design.json.
+# for the RTL's own, and HIT_LATENCY_GATE_RUNS the runs (by their
+# plusargs, one a line) taken at gate level in place of every run of the
+# design description. HIT_LATENCY_DESIGN names another description (a
+# later revision), and HIT_LATENCY_SYNTH_FRONT, HIT_LATENCY_FINAL_FRONT
+# and HIT_LATENCY_FINAL_TOP its netlists.
 #
 # The RTL runs in Verilator, as the sign-off bench does. A netlist level
 # runs in the four-state simulator that HIT_LATENCY_GATE_SIMULATOR names
@@ -22,12 +25,13 @@ dir=$(mkdir -p "$1" && cd "$1" && pwd)
 shift
 levels=${*:-rtl synth final}
 build=${BUILD:-build}
-rtl=${HIT_LATENCY_RTL:-rtl}
+rtl=${HIT_LATENCY_RTL:-}
+design=${HIT_LATENCY_DESIGN:-design.json}
 threads=${HIT_LATENCY_THREADS:-4}
 checker=tests/hit_latency/txu_hit_latency_check.sv
 bind=tests/hit_latency/txu_hit_latency_bind.sv
 
-json() { python3 -c "import json, sys; print('\n'.join(eval(sys.argv[1], {'d': json.load(open('design.json'))})))" "$1"; }
+json() { python3 -c "import json, sys; print('\n'.join(eval(sys.argv[1], {'d': json.load(open(sys.argv[2]))})))" "$1" "$design"; }
 mapfile -t design_files < <(json 'd["files"]')
 mapfile -t bench_files  < <(json 'd["bench"]["files"]')
 mapfile -t all_runs     < <(json 'd["bench"]["plusargs"]')
@@ -40,7 +44,7 @@ sources() {
   case $level in
     rtl)
       for file in "${design_files[@]}"; do
-        realpath "$rtl/${file#rtl/}"
+        if [ -n "$rtl" ]; then realpath "$rtl/$(basename "$file")"; else realpath "$file"; fi
       done
       realpath rtl/models/*.sv scripts/scan_cells.v
       realpath "$checker"
@@ -48,10 +52,10 @@ sources() {
     synth|final)
       if [ "$level" = synth ]; then
         top=$build/bayfield_txu/synth/bayfield_txu.v
-        front=$build/txu_front/synth/txu_front.v
+        front=${HIT_LATENCY_SYNTH_FRONT:-$build/txu_front/synth/txu_front.v}
       else
-        top=$build/bayfield_txu/place/results/asap7/bayfield_txu/base/6_final.v
-        front=$build/txu_front/place/results/asap7/txu_front/base/6_final.v
+        top=${HIT_LATENCY_FINAL_TOP:-$build/bayfield_txu/place/results/asap7/bayfield_txu/base/6_final.v}
+        front=${HIT_LATENCY_FINAL_FRONT:-$build/txu_front/place/results/asap7/txu_front/base/6_final.v}
       fi
       python3 scripts/scan_flush.py models --netlist "$top" --block "$front" \
         --liberty ${HIT_LATENCY_LIBERTY:?the cell libraries are not named} \
@@ -148,11 +152,11 @@ done
 # Summary
 # ----------------------------------------------------------------------------
 echo
-printf '%-6s  %-26s  %11s  %7s  %s\n' Level Run "Timed beats" Longest Verdict
-printf '%-6s  %-26s  %11s  %7s  %s\n' ------ -------------------------- ----------- ------- -------
+printf '%-6s  %-40s  %11s  %7s  %s\n' Level Run "Timed beats" Longest Verdict
+printf '%-6s  %-40s  %11s  %7s  %s\n' ------ ---------------------------------------- ----------- ------- -------
 for row in "${results[@]}"; do
   IFS='|' read -r level args beats figure verdict <<< "$row"
-  printf '%-6s  %-26s  %11s  %7s  %s\n' "$level" "$args" "$beats" "$figure" "$verdict"
+  printf '%-6s  %-40s  %11s  %7s  %s\n' "$level" "$args" "$beats" "$figure" "$verdict"
 done
 echo "$((${#results[@]} - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -69,7 +69,8 @@ layout_checks() {
   run_step reset_x_net_a make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
   run_step reset_x_net_b make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_TOP_NETLIST=$TOP_B/6_final.v \
     RESET_X_DIR=build/reset_x_rev_b
-  run_step hit_latency  make hit-latency
+  run_step hit_latency_a make hit-latency
+  run_step hit_latency_b make hit-latency-rev-b
   run_step vt_front_a   python3 scripts/vt_share.py build/txu_front/final/final.def
   run_step vt_front_b   python3 scripts/vt_share.py build/txu_front_rev_b/final/final.def
   run_step vt_top       python3 scripts/vt_share.py build/bayfield_txu/final/final.def \
