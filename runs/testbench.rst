@@ -332,15 +332,13 @@ mutants                    4             6
 The RTL level took 9 minutes to build, most of it in the compiler on the
 testbench's long initial process, and its runs took seconds.
 
-The gate levels have not been run yet. Both netlist pairs were read and
-their cell models listed, and Verilator translated each level in about six
-minutes, but the compiler was killed for lack of memory at 14 GB on one
-unsplit file of the synthesized level while the final level was built
-beside it. The script now splits the generated code
-(``--output-split``, ``--output-split-cfuncs``), which still leaves one
-compile group of over 10 GB at each level, so the two levels must be
-built one at a time. A build is kept while its sources are unchanged, and
-``HIT_LATENCY_GATE_RUNS`` can limit the gate-level runs.
+The gate levels first ran in Verilator too, but its compiler took over
+10 GB and was stopped after 40 minutes on the two final netlists, so the
+synthesized and final levels now run in the four-state simulator named in
+the tools' notes, from all X, with the cell models of the scan flush. A
+run there takes 30 seconds to a few minutes. The netlist levels pass or
+fail on the same terms, and an ``ERROR:`` line of that simulator counts
+as ``%Error`` does.
 
 The check was seen to fail once. With a register stage between the output
 queue and the filter port in a copy of the RTL (``make hit-latency-bad``),
@@ -364,6 +362,41 @@ workload run, 3,976 and 5,976 in the peak runs, 1 to 11 in the random,
 reset and invalidation runs, and none in the registers, AXI reset and
 golden runs, every one at 6 cycles. The RTL build took about 45 minutes
 on one compiler process beside the sign-off runs.
+
+On commit ea11c57, ``make hit-latency HIT_LATENCY_LEVELS="synth final"``
+passed all 24 runs on the revision A netlists (the synthesized pair and
+the final pair of the layouts of cb670a0). The following table gives the
+timed beats, which are equal at both levels. Every timed beat took
+exactly 6 cycles.
+
+=========================  ============  =======
+Run                        Timed beats   Longest
+=========================  ============  =======
+directed                   676           6
+registers                  0             .
+random, seed 1             1             6
+random, seed 2             0             .
+random, seed 3             0             .
+reset_core, seed 4         2             6
+reset_axi, seed 5          6             6
+peak                       3,974         6
+peak2                      5,974         6
+workload                   582           6
+golden, seed 6             0             .
+invalidate, seed 7         4             6
+=========================  ============  =======
+
+The counts differ from the RTL's in Verilator because the testbench's
+random choices follow the simulator's own generator. The RTL copy with
+the extra register stage of ``make hit-latency-bad`` was also run once
+in the four-state simulator by hand (``+test=directed``). It stopped
+with exit code 1 at the first late beat::
+
+  ERROR: tests/hit_latency/txu_hit_latency_check.sv:76: hit latency: beat 90 taken
+    in cycle 1627, 7 cycles after its last issue, expected 6
+
+``make hit-latency-bad`` itself still runs the RTL level in Verilator
+only. Revision B's netlists have not been run through this check.
 
 6. Cache invalidation
 =====================
