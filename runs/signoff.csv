@@ -17,6 +17,7 @@ bayfield_txu,synth_cells,69059
 bayfield_txu,timed_endpoints,83876
 bayfield_txu,wire_length_um,1.24848e+06
 txu_front,bench_cycles_per_quad,1.921
+txu_front,bench_head_wait_max,15
 txu_front,bench_peak2_cycles_per_quad,1.005
 txu_front,bench_peak4_cycles_per_quad,2.01
 txu_front,bench_peak_cycles_per_quad,1.005
