@@ -100,13 +100,16 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make place-top`, `make final-top` | the top through placement and to GDS |
 | `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
 | `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the own checks (outside CI, about 3 hours) |
+| `make signoff`, `make signoff RELEASE=1` | both revisions from a clean checkout to GDS, the sign-off command on each of the four levels (with its release bars) and the own checks of both revisions (outside CI, about 5 hours) |
 | `make images` | layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
 | `make rev-b`, `make rev-a1` | revision B (or A with ECO 1 alone) in `build/rev_b/rtl`, from `rtl/` and the patches in `eco/` |
 | `make synth-front-rev-b`, `make synth-front-rev-a1` | the partition of that revision, synthesized in `build/rev_b/` (or `build/rev_a1/`) |
 | `make eco1-front`, `make eco2-front` | ECO 1 on revision A's routed partition, and ECO 2 on that result (revision B), in `build/txu_front_eco1/` and `build/txu_front_rev_b/` |
 | `make equiv-eco1-front`, `make equiv-eco2-front` | each ECO's routed netlist against its patched RTL |
+| `make abstract-front-rev-b`, `make final-top-rev-b` | revision B's partition views, and revision B's top (revision A's routed top with revision B's partition) in `build/bayfield_txu_rev_b/` |
+| `make hit-latency-rev-b` | the hit-latency check on revision B's RTL and netlists |
+| `make views REVISION=b` | revision B's hand-off views |
 
 `build/` holds every result and is not committed.
 
