@@ -16,6 +16,23 @@ bayfield_txu,setup_slack_ns,0.073682
 bayfield_txu,synth_cells,69059
 bayfield_txu,timed_endpoints,83876
 bayfield_txu,wire_length_um,1.24848e+06
+bayfield_txu_rev_b,bench_cycles_per_quad,1.895
+bayfield_txu_rev_b,bench_head_wait_max,4
+bayfield_txu_rev_b,bench_peak2_cycles_per_quad,1.005
+bayfield_txu_rev_b,bench_peak4_cycles_per_quad,2.01
+bayfield_txu_rev_b,bench_peak_cycles_per_quad,1.005
+bayfield_txu_rev_b,cell_area_um2,16775.9
+bayfield_txu_rev_b,core_area_um2,73084.3
+bayfield_txu_rev_b,die_area_um2,75580.4
+bayfield_txu_rev_b,excepted_endpoints,0
+bayfield_txu_rev_b,exceptions,2
+bayfield_txu_rev_b,hold_slack_ns,0.00836
+bayfield_txu_rev_b,period_ns,1
+bayfield_txu_rev_b,power_mw,170.043
+bayfield_txu_rev_b,setup_slack_ns,0.073682
+bayfield_txu_rev_b,synth_cells,69059
+bayfield_txu_rev_b,timed_endpoints,83876
+bayfield_txu_rev_b,wire_length_um,1.24848e+06
 txu_front,bench_cycles_per_quad,1.921
 txu_front,bench_head_wait_max,15
 txu_front,bench_peak2_cycles_per_quad,1.005
