@@ -43,6 +43,10 @@ top sign-off 2     cb670a0     top        sign-off      +73.7     0       +8.4  
 rev. B sign-off    ceb62b9     txu_front  sign-off      +38.3     0       +7.1   -         0     9,135   ``eco_flow.rst``
 ECO 1 trial        82a8996     txu_front  final         +16.2     0       +16.8  -         0     9,125   ``eco_flow.rst``
 ECO 2 trial        82a8996     txu_front  final         +16.1     0       +16.8  -         0     9,145   ``eco_flow.rst``
+release, A         626d3aa     txu_front  sign-off      +38.4     0       +7.6   -         0     9,101   ``release.rst``
+release, A         626d3aa     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``release.rst``
+release, B         626d3aa     txu_front  sign-off      +38.3     0       +7.1   -         0     9,135   ``release.rst``
+release, B         626d3aa     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``release.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

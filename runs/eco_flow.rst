@@ -160,8 +160,8 @@ router violations              0                  0
 
 ECO 2 costs the select loop 44 ps, from +121.2 to +77.0 ps on the flow's
 parasitics, so the 10% that revision A kept (+128.4 ps at sign-off) is
-what lets it close. Neither ECO has had a whole sign-off run yet, and the
-top has not been signed off with revision B's partition.
+what lets it close. Neither ECO had a whole sign-off run at this stage;
+sections 6 and 7 give revision B's.
 
 6. Revision B sign-off of the partition
 =======================================
@@ -194,10 +194,36 @@ drawn mutant was caught, lines and branches are covered in full, and
 gate-level simulation passed 22 of 22 runs. With this run's parasitics
 (``make select-loop LOOP_RUN=build/signoff/txu_front_rev_b``) the select
 loop has +90.5 ps at SS, against +128.4 ps in revision A, so ECO 2 costs
-it 38 ps. ECO 1's own layout was not signed off whole, and the top was not
-signed off with revision B's partition.
+it 38 ps. ECO 1's own layout was not signed off whole; the top with
+revision B's partition is in section 7.
 
-7. Open points
+7. Revision B at the top
+========================
+
+Revision B's partition views were written from the ECO 2 layout, one
+session a corner (``make abstract-front-rev-b``). Its LEF equals revision
+A's, since the ECO moves no pin and keeps the outline. Revision B's top
+(``make final-top-rev-b``) is revision A's routed top with those views and
+the new partition GDS merged in; the stage checks that the top's DEF is
+revision A's file byte for byte, and continues the scan chains from the
+partition's new ``scan_chains.txt`` (top chain 2 then holds 2,024
+flip-flops). No top instance changes, so the top's share of either ECO is
+zero.
+
+The top was signed off whole with ``--release`` in the release run
+(the release record), on commit 626d3aa: ``SIGNOFF PASS``, 30 checks passed in 40
+minutes. Its figures were
+recorded first by two partial runs with ``--record``. Setup and hold at
+the top equal revision A's (+73.7 ps at SS, +8.4 ps at FF), since the
+partition's interface timing moves by less than the report's rounding;
+power on the workload rises from 169.7 to 170.0 mW.
+
+Select loop at SS, from each whole sign-off's parasitics (``make
+select-loop``): +128.4 ps in revision A, +90.5 ps in revision B, so ECO 2
+costs the loop 38 ps, and revision B meets it with 90.5 ps to spare. Both runs were repeated in the release run with the same
+figures.
+
+8. Open points
 ==============
 
 * In the trial of sections 1 to 4 the select loop of revision A had
@@ -206,9 +232,8 @@ signed off with revision B's partition.
   (section 5).
 * Hold at FF stays 2.3 ps short of the flow's 10 ps margin, as it was at
   the start.
-* No full sign-off was run on either result, and the top was not laid out
-  again with them. The partition's views and its ``scan_chains.txt``,
-  from which the top continues the chains, must be written again for
-  revision B.
+* ECO 1's own layout (revision A with ECO 1 alone) is not a delivered
+  revision and was not signed off whole; revision B, which contains it,
+  was, at both levels.
 * The patch search found the changed registers on 4,096 random patterns.
   Only the equivalence proof shows that the patch is complete.

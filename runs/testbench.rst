@@ -396,7 +396,35 @@ with exit code 1 at the first late beat::
     in cycle 1627, 7 cycles after its last issue, expected 6
 
 ``make hit-latency-bad`` itself still runs the RTL level in Verilator
-only. Revision B's netlists have not been run through this check.
+only.
+
+In the release run on commit 626d3aa (the release record),
+``make hit-latency`` passed its 36 runs on revision A (the RTL in
+Verilator, both netlist levels in the four-state simulator), with the
+counts of the tables above, and ``make hit-latency-rev-b`` passed its 36
+runs on revision B's RTL and netlists (the ECO 2 partition under revision
+B's top). Revision B's timed beats are given in the following table; every
+one took exactly 6 cycles.
+
+=========================  ============  ============  ============
+Run                        RTL           Synthesized   Final
+=========================  ============  ============  ============
+directed                   693           665           665
+registers                  0             0             0
+random, seed 1             2             3             3
+random, seed 2             9             2             2
+random, seed 3             3             1             1
+reset_core, seed 4         0             0             0
+reset_axi, seed 5          6             1             1
+peak                       3,976         3,974         3,974
+peak2                      5,976         5,974         5,974
+workload                   714           691           691
+golden, seed 6             0             0             0
+invalidate, seed 7         4             4             4
+=========================  ============  ============  ============
+
+The revision A and B runs took 29 and 27 minutes, beside the partitions'
+sign-off.
 
 6. Cache invalidation
 =====================

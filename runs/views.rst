@@ -117,6 +117,16 @@ SPEF      rejected, syntax error                    rejected, syntax error
   views`` and not among the input checks that run at every landing.
 * The pin list, scan description and manifest are checked by their own
   scripts and not read back by another tool.
-* Revision B's views are not made. ``REVISION=b`` reads from
-  ``bayfield_txu_rev_b`` and ``txu_front_rev_b`` and its ECO database is
-  named by ``VIEWS_ODB``.
+* ``make views-bad`` was run on revision A's views only.
+
+6. Revision B and the release run
+=================================
+
+In the release run on commit 626d3aa (the release record), ``make views
+REVISION=a`` and ``make views REVISION=b`` wrote both revisions' views from
+the exports of that run's top sign-off, in 304 and 311 s, and every
+read-back passed for both. Revision B's files in ``build/views/rev_b``
+have the sizes of revision A's but for two: the merged GDS (266,332,224
+bytes, with revision B's partition) and the scan description (2,027,429
+bytes, top chain 2 at 2,024 flip-flops). The top's netlists, DEF,
+abstract and Liberty models come from the same top database.

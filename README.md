@@ -10,51 +10,45 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ![Routed top level](doc/images/bayfield_txu.png)
 
-## Status
+## Status: release 1.0
 
-Revision A is **signed off at both levels** on the layouts of commit
-cb670a0: each level ended `SIGNOFF PASS` in a whole run of the sign-off
-command, the partition first and the top after it (runs/txu_front_signoff.rst,
-runs/bayfield_txu_signoff.rst).
+**Release 1.0** delivers revisions A and B, both **signed off at both
+levels**: each of the four configurations ended `SIGNOFF PASS` in a whole
+run with `--release` on commit 626d3aa, made by `make signoff RELEASE=1`
+after both revisions' layouts were rebuilt from an empty `build/` folder
+(runs/release.rst).
 
-- `txu_front`: `SIGNOFF PASS`, 26 checks passed, on commit cb670a0.
-- `bayfield_txu`: `SIGNOFF PASS`, 29 checks passed, on commit 3d70846,
-  whose layouts are those of cb670a0 (the commits between them add
-  records and bench cases only).
+| Level | Revision A | Revision B |
+|---|---|---|
+| `txu_front` (partition) | `SIGNOFF PASS`, 27 passed, release | `SIGNOFF PASS`, 28 passed (frozen included), release |
+| `bayfield_txu` (top) | `SIGNOFF PASS`, 30 passed, release | `SIGNOFF PASS`, 30 passed, release |
 
-Revision A is the RTL frozen at commit d1de01f with two changes named in
-the specification's section 15: the cache invalidation (CTRL.INVALIDATE and
-STATUS.INVALIDATING) and STATUS.BUSY held over the scheduler's registered
-busy flag. Against the first whole runs, the top's drop now passes (denser
-M8 and M9 mesh, bumps on a square 40 um array), the 15 `clk` scan chains
-are balanced (each of chains 0 to 7 continues through a top segment),
-spare gates stand beside four units, and the partition keeps the
-registered footprint lengths that ECO 1 reads.
+Revision B is revision A with ECO 1 (the collapse guard in `txu_lod`) and
+ECO 2 (the scheduler's age override), applied as scripted stages to
+revision A's routed partition: ECO 1 changes 149 instances (0.23%) and
+ECO 2 248 (0.39%), against a limit of 1.5% each, with pins, macros and
+the clock tree unchanged; each routed netlist is proved equal to its
+patched RTL (exit 0). Its top is revision A's routed top with revision
+B's partition views and GDS (runs/eco_flow.rst). `make views` writes the
+hand-off views of both revisions, and every read-back passes
+(runs/views.rst, doc/handoff.rst).
 
-The project's own checks pass on the signed-off netlists: the scan flush on
-all 16 chains, the four-state reset simulation on the RTL and both final
-netlists, the floorplan check with its scan balance (0.0% spread), the
-Vt share and the select loop's margin. Flat timing across both levels
-passes in every mode and corner (func SS setup +36.6 ps, FF hold +7.6 ps,
-runs/closure_layout.rst).
+The project's own checks pass on both revisions in the same run: the
+scan flush on every chain, the four-state reset simulation, the hit
+latency of 6 cycles on the RTL and both netlist levels, the Vt share, the
+floorplan check, the select loop (+128.4 ps in A, +90.5 ps in B) and flat
+timing across both levels in every mode and corner.
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
 
-- Global routing of both signed-off layouts ends with edges over capacity
-  (10 in the partition, 48 at the top, one track each); detailed routing
-  is clean (runs/congestion.rst).
-- Revision B (ECO 1 and ECO 2) is applied to the routed partition as
-  scripted stages, proved equal to its RTL, and its partition ends
-  `SIGNOFF PASS` (27 checks, frozen included, commit ceb62b9,
-  runs/eco_flow.rst). The top has not been signed off with it yet. `make views` writes
-  revision A's hand-off views, whose read-backs all pass and reject every
-  damaged copy (runs/views.rst). Revision B's views and release 1.0 are
-  not made.
-- Two mutants survive at the top and are argued unobservable at the ports,
-  without a complete proof (runs/testbench.rst, section 4).
-- The hit-latency check passes on the RTL and has not yet been run on the
-  netlists (runs/testbench.rst, section 5).
-- `make signoff` has not been run end to end from a clean checkout.
+- Global routing of both revision A layouts (and so revision B's top)
+  ends with edges over capacity (10 in the partition, 48 at the top, one
+  track each); detailed routing is clean (runs/congestion.rst).
+- Two mutants survive at the top in both revisions and are argued
+  unobservable at the ports, without a complete proof
+  (runs/testbench.rst, section 4).
+- ECO 1 alone is not a delivered revision and was not signed off whole.
+- `make views-bad` was run on revision A's views only.
 
 The figures below name the commit and the run that made them; the runs are
 recorded in [runs/](runs/README.rst).
@@ -63,15 +57,15 @@ recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, sign-off runs of cb670a0 |
+| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release runs, 626d3aa |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
-| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 12 runs (647 beats in the directed run); gate level not yet run | `make hit-latency`, RTL, 1720ab8 |
-| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +38.4 / +268.3 / +326.4 ps at SS / TT / FF | partition sign-off, cb670a0 |
-| Core clock 1.0 GHz, setup, top | WNS at least 0 | +73.7 / +166.5 / +220.3 ps at SS / TT / FF | top sign-off, cb670a0 |
-| Hold, partition and top | at least 0 | +7.6 ps and +8.4 ps at FF (worst corner) | same runs |
-| Select loop margin for ECO 2 | 100 ps | +128.4 ps; revision B after ECO 2 +90.5 ps | `make select-loop` on each sign-off, cb670a0 and ceb62b9 |
-| Static IR drop, partition | 0.5% | 0.078% at 13.4 mW | partition sign-off `ir`, cb670a0 |
-| Static IR drop, top | 2.5% | 1.34% VDD, 1.42% VSS at 169.7 mW | top sign-off `ir`, cb670a0 |
+| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency`, `make hit-latency-rev-b`, release run, 626d3aa |
+| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +38.4 / +268.3 / +326.4 ps at SS / TT / FF (revision B +38.3 / +268.4 / +325.2) | partition release runs, 626d3aa |
+| Core clock 1.0 GHz, setup, top | WNS at least 0 | +73.7 / +166.5 / +220.3 ps at SS / TT / FF, both revisions | top release runs, 626d3aa |
+| Hold, partition and top | at least 0 | +7.6 ps and +8.4 ps at FF (worst corner); revision B +7.1 and +8.4 | same runs |
+| Select loop margin for ECO 2 | 100 ps | +128.4 ps; revision B after ECO 2 +90.5 ps | `make select-loop` on each release run, 626d3aa |
+| Static IR drop, partition | 0.5% | 0.078% at 13.4 mW (revision B 13.6 mW) | partition release runs `ir`, 626d3aa |
+| Static IR drop, top | 2.5% | 1.42% worst net at 169.7 mW (revision B 170.0 mW) | top release runs `ir`, 626d3aa |
 | Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `goals`, cb670a0 |
 | DRC and LVS, both levels | clean | pass | sign-off runs, cb670a0 |
 | Gate-level simulation, both levels | every run | 24 of 24 on each level | sign-off runs, cb670a0 |
@@ -100,7 +94,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make place-top`, `make final-top` | the top through placement and to GDS |
 | `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
 | `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
-| `make signoff`, `make signoff RELEASE=1` | both revisions from a clean checkout to GDS, the sign-off command on each of the four levels (with its release bars) and the own checks of both revisions (outside CI, about 5 hours) |
+| `make signoff`, `make signoff RELEASE=1` | both revisions from a clean checkout to GDS, the sign-off command on each of the four levels (with its release bars) and the own checks of both revisions (outside CI; 158 minutes from an empty `build/` in the release run, on 15 cores) |
 | `make images` | layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
 | `make rev-b`, `make rev-a1` | revision B (or A with ECO 1 alone) in `build/rev_b/rtl`, from `rtl/` and the patches in `eco/` |
