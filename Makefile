@@ -163,8 +163,9 @@ FRONT       := $(call results,txu_front)
 FRONT_STAMP := $(BUILD)/txu_front/place
 FRONT_FINAL := $(BUILD)/txu_front/final
 
-CTS_SCRIPTS   := flow/txu_front/cts.mk flow/post_cts.tcl flow/slack.tcl tools/hooks/cts.tcl
-ROUTE_SCRIPTS := $(CTS_SCRIPTS) flow/txu_front/route.mk flow/post_grt.tcl flow/post_final.tcl
+CTS_SCRIPTS   := flow/txu_front/cts.mk flow/post_cts.tcl flow/slack.tcl tools/hooks/cts.tcl \
+                 flow/scan_restitch.tcl flow/hold_cells.tcl
+ROUTE_SCRIPTS := $(CTS_SCRIPTS) flow/txu_front/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/post_final.tcl
 
 $(eval $(call stamp,$(FRONT_STAMP)/cts.sha,,$(FRONT)/3_place.odb constraints/txu_front.sdc $(CTS_SCRIPTS)))
 $(eval $(call stamp,$(FRONT_STAMP)/grt.sha,,$(FRONT)/4_cts.odb $(ROUTE_SCRIPTS)))
@@ -225,8 +226,9 @@ TOP_FINAL := $(BUILD)/bayfield_txu/final
 
 # The final report's scripts are stamped by the final stage alone.
 TOP_CTS_SCRIPTS   := flow/bayfield_txu/cts.mk flow/top_pre_cts.tcl flow/top_post_cts.tcl \
-                     flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl
-TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/top_post_grt.tcl
+                     flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl \
+                     flow/scan_restitch.tcl flow/hold_cells.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/pre_grt.tcl flow/top_post_grt.tcl
 TOP_FINAL_SCRIPTS := $(TOP_ROUTE_SCRIPTS) flow/top_post_final.tcl flow/top_bumps.tcl
 
 $(eval $(call stamp,$(TOP_STAMP)/cts.sha,,$(TOP)/3_place.odb constraints/bayfield_txu.sdc $(TOP_CTS_SCRIPTS)))
@@ -254,6 +256,23 @@ $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds &: $(TOP_STAMP)/final.sha $(TOP)/5
 
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+.PHONY: hold-buffers
+
+# Hold buffers of both routed levels by the endpoint each chain serves, read
+# from the final databases where they lie.
+HOLD_DIR ?= $(BUILD)/hold_buffers
+
+hold-buffers:
+	$(call flow,txu_front,route) run RUN_SCRIPT=$(PROJECT)/flow/hold_buffers.tcl \
+	  RUN_LOG_NAME_STEM=hold_buffers HOLD_DB=$(FRONT)/6_final.odb HOLD_OUT=$(HOLD_DIR)/txu_front > /dev/null
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/hold_buffers.tcl \
+	  RUN_LOG_NAME_STEM=hold_buffers HOLD_DB=$(TOP)/6_final.odb HOLD_OUT=$(HOLD_DIR)/bayfield_txu \
+	  HOLD_PARTITION=u_front > /dev/null
+	cat $(HOLD_DIR)/txu_front/hold_buffers.txt $(HOLD_DIR)/bayfield_txu/hold_buffers.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -3,6 +3,8 @@
 # ============================================================================
 
 source $::env(PROJECT)/flow/slack.tcl
+source $::env(PROJECT)/flow/scan_restitch.tcl
+source $::env(PROJECT)/flow/hold_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints against the tree

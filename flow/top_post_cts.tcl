@@ -59,6 +59,9 @@ estimate_parasitics -placement
 # timed with the skew of one tree.
 balance_clock axi_clk clk slow BUFx4_ASAP7_75t_L 10
 
+source $::env(PROJECT)/flow/scan_restitch.tcl
+source $::env(PROJECT)/flow/hold_cells.tcl
+
 # The port budgets are read again against the finished trees.
 read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]

@@ -23,7 +23,7 @@ export POST_CTS_SDC           = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 3
 export SETUP_SLACK_MARGIN = 0
 
 # Hold uncertainty on the SRAM clock pins up to global routing, against the

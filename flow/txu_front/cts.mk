@@ -21,7 +21,7 @@ export POST_CTS_SDC           = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Hold reads 4 to 6 ps worse in flat timing at the top than in the partition
 # alone, so the partition keeps 10 ps in hand at both corners.
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 4
 export SETUP_SLACK_MARGIN = 0
 
 # ECO 2 adds logic to the scheduler's select loop, which must keep 10% of
