@@ -207,6 +207,51 @@ $(TOP_REV_B)/final/final.def $(TOP_REV_B)/final/final.gds &: $(TOP_FINAL)/final.
 	cp $(TOP_REV_B_RESULTS)/6_final.gds $(TOP_REV_B)/final/final.gds
 
 # ----------------------------------------------------------------------------
+# Revision A with ECO 1 alone
+# ----------------------------------------------------------------------------
+# ECO 1 is signed off under the same targets on its own, as the partition
+# after ECO 1 and as revision A's top with that partition, built as for
+# revision B.
+.PHONY: abstract-front-rev-a1 final-top-rev-a1
+
+ECO1_ABSTRACT       := $(ECO1_FRONT)/abstract
+ECO1_ABSTRACT_VIEWS := $(ECO1_ABSTRACT)/txu_front.lef \
+  $(foreach corner,slow typ fast,$(ECO1_ABSTRACT)/txu_front_$(corner).lib)
+
+abstract-front-rev-a1: $(ECO1_ABSTRACT_VIEWS)
+
+$(ECO1_ABSTRACT_VIEWS) &: $(ECO1_FRONT)/final/final.def flow/abstract.tcl
+	mkdir -p $(ECO1_ABSTRACT)
+	grep -v '^set_driving_cell' $(call ECO_RESULTS,$(ECO1_FRONT))/6_final.sdc > $(ECO1_ABSTRACT)/views.sdc
+	for corner in slow typ fast; do \
+	  $(call ECO_FLOW,$(ECO1_FRONT)) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(ECO1_ABSTRACT); \
+	done
+
+TOP_REV_A1         := $(BUILD)/bayfield_txu_rev_a1
+TOP_REV_A1_RESULTS := $(TOP_REV_A1)/place/results/asap7/bayfield_txu/base
+
+TOP_REV_A1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/bayfield_txu/route.mk WORK_HOME=$(TOP_REV_A1)/place \
+  OPENROAD_EXE=$(shell command -v $(LAYOUT_EXE)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' ABSTRACT=$(ECO1_ABSTRACT) ADDITIONAL_GDS=$(ECO1_FRONT)/final/final.gds
+
+final-top-rev-a1: $(TOP_REV_A1)/final/final.def
+
+$(TOP_REV_A1)/final/final.def $(TOP_REV_A1)/final/final.gds &: $(TOP_FINAL)/final.def \
+    $(ECO1_FRONT)/final/final.gds $(ECO1_ABSTRACT_VIEWS) $(TOP_FINAL_SCRIPTS)
+	cmp $(ABSTRACT)/txu_front.lef $(ECO1_ABSTRACT)/txu_front.lef \
+	  || { echo "ECO 1's partition LEF differs from revision A's"; exit 1; }
+	rm -rf $(TOP_REV_A1)
+	mkdir -p $(TOP_REV_A1_RESULTS) $(TOP_REV_A1)/final
+	cp $(TOP)/5_route.odb $(TOP)/5_route.sdc $(TOP)/scan_chains.txt $(TOP_REV_A1_RESULTS)/
+	$(TOP_REV_A1_FLOW) do-finish do-gds
+	cmp $(TOP_FINAL)/final.def $(TOP_REV_A1_RESULTS)/6_final.def \
+	  || { echo "the top DEF with ECO 1 differs from revision A's"; exit 1; }
+	cp $(TOP_REV_A1_RESULTS)/6_final.def $(TOP_REV_A1)/final/final.def
+	cp $(TOP_REV_A1_RESULTS)/6_final.gds $(TOP_REV_A1)/final/final.gds
+
+# ----------------------------------------------------------------------------
 # Hit latency of revision B
 # ----------------------------------------------------------------------------
 .PHONY: hit-latency-rev-b

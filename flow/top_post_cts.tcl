@@ -8,8 +8,13 @@ source $::env(PROJECT)/flow/top_clocks.tcl
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a copy of the nearest leaf cell of its clock's tree, driven
-# from the same net, so that it is clocked with the registers of that leaf.
+# Each SRAM gets a copy of the nearest leaf cell of its clock's tree. Driven
+# from the leaf's own input net, the copy clocked the SRAM 20 to 60 ps after
+# the registers that launch into it, which took some 1,400 hold buffers on
+# the SRAM inputs. The copy is driven levels higher in the tree, as
+# SRAM_CLOCK_LEVELS_UP gives for each SRAM master, so that the SRAM is
+# clocked ahead of those registers. The read paths gain what the input
+# paths lose.
 set block  [ord::get_db_block]
 set leaves [tree_leaves]
 set index  0
@@ -25,11 +30,19 @@ foreach entry $::srams_off_tree {
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
   }
   set leaf [lindex $best 0]
+  set source [[$leaf findITerm [leaf_input $leaf]] getNet]
+  set levels [dict get $::env(SRAM_CLOCK_LEVELS_UP) [[[$block findInst $name] getMaster] getName]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set parent ""
+    foreach iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set parent [$iterm getInst] } }
+    if {$parent eq "" || ![regexp $::tree_cell_pattern [[$parent getMaster] getName]]} break
+    set source [[$parent findITerm [leaf_input $parent]] getNet]
+  }
 
   set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clkbuf_$index]
   set net    [odb::dbNet_create $block sram_clk_$index]
   $net setSigType CLOCK
-  [$buffer findITerm [leaf_input $leaf]] connect [[$leaf findITerm [leaf_input $leaf]] getNet]
+  [$buffer findITerm [leaf_input $leaf]] connect $source
   [$buffer findITerm [leaf_output $leaf]] connect $net
   $pin connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]

@@ -47,10 +47,12 @@ RTL_B=$(python3 -c "import json; print(' '.join(json.load(open('designs/bayfield
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# Revision A's levels, then ECO 1 and ECO 2 on its routed partition and
-# revision B's top from them
+# Revision A's levels, then ECO 1 and ECO 2 on its routed partition, and
+# the tops with ECO 1 alone and with revision B from them
 run_step layout_a make final-front abstract-front final-top images NUM_CORES=8
-run_step layout_b make eco1-front eco2-front abstract-front-rev-b final-top-rev-b NUM_CORES=8
+run_step layout_b make eco1-front eco2-front abstract-front-rev-a1 final-top-rev-a1 \
+  abstract-front-rev-b final-top-rev-b NUM_CORES=8
+run_step hold_buffers make hold-buffers NUM_CORES=8
 
 # ----------------------------------------------------------------------------
 # Own checks on the layouts
@@ -88,6 +90,7 @@ checks=$!
 # Sign-off, partitions first
 # ----------------------------------------------------------------------------
 signoff_step txu_front
+signoff_step txu_front_eco1
 signoff_step txu_front_rev_b
 run_step select_loop_a make select-loop
 run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
@@ -96,11 +99,15 @@ wait $checks
 signoff_step bayfield_txu
 run_step flat_timing_a make flat-timing
 run_step views_a make views REVISION=a
+run_step views_bad_a make views-bad REVISION=a
+
+signoff_step bayfield_txu_rev_a1
 
 signoff_step bayfield_txu_rev_b
 run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
 run_step views_b make views REVISION=b
+run_step views_bad_b make views-bad REVISION=b
 
 passed=$(grep -c '^PASS' "$OUT/summary.txt")
 failed=$(grep -c '^FAIL' "$OUT/summary.txt")

@@ -29,3 +29,8 @@ export SETUP_SLACK_MARGIN = 0
 # Hold uncertainty on the SRAM clock pins up to global routing, against the
 # SDC's 8 ps elsewhere.
 export SRAM_HOLD_UNCERTAINTY = 30
+
+# Levels of the register tree above the nearest leaf that clock the SRAMs.
+# Their input paths had 125 ps or more of setup slack at SS into the data
+# banks and 50 ps into the tag macros, which therefore go up one level less.
+export SRAM_CLOCK_LEVELS_UP = fakeram_256x64 2 fakeram7_128x64 1
