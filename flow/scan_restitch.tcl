@@ -55,18 +55,39 @@ proc next_scan_input {net} {
   return ""
 }
 
+# The chain keeps the net that fed its first SI and the cell that drives
+# its scan_out port, so that the port buffers stay where they are.
+proc chain_tail {block index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net  [$port getNet]
+  set tail ""
+  while {$net ne "NULL"} {
+    set driver [restitch_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set tail $driver
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return $tail
+}
+
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :-] clock first last
   for {set index $first} {$index <= $last} {incr index} {
     set net [chain_start $block $index]
+    set head ""
     set members {}
     while {[set si [next_scan_input $net]] ne ""} {
+      if {$head eq ""} { set head [$si getNet] }
       set inst [$si getInst]
       lappend members $inst
       set net [[$inst findITerm QN] getNet]
     }
-    dict set chains $index [dict create clock $clock members $members]
+    dict set chains $index [dict create clock $clock members $members head $head \
+      tail [chain_tail $block $index]]
   }
 }
 
@@ -162,7 +183,7 @@ foreach entry $::env(SCAN_CHAINS) {
   set start 0
   for {set index $first} {$index <= $last} {incr index} {
     set size [llength [dict get $chains $index members]]
-    set net  [chain_start $block $index]
+    set net  [dict get $chains $index head]
     set boundaries 0
     set previous_leaf ""
     foreach inst [lrange $order $start [expr {$start + $size - 1}]] {
@@ -179,11 +200,21 @@ foreach entry $::env(SCAN_CHAINS) {
     }
     incr start $size
 
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set old  [$port getNet]
-    $port disconnect
-    if {$old ne "NULL"} { lappend emptied $old }
-    $port connect $net
+    set tail [dict get $chains $index tail]
+    if {$tail ne ""} {
+      foreach iterm [$tail getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend emptied [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    } else {
+      set port [$block findBTerm "scan_out\[$index\]"]
+      set old  [$port getNet]
+      $port disconnect
+      if {$old ne "NULL"} { lappend emptied $old }
+      $port connect $net
+    }
     puts "Scan chain $index ($clock): $size flops, $boundaries leaf boundaries"
   }
 }
