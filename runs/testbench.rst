@@ -703,3 +703,97 @@ no case drives it.
 The cycle model's figures for case S1 (58 cycles against 69) are not
 comparable with the bench's, whose window misses on two lines and whose
 fills take 2 to 30 cycles.
+
+8. Mutant proofs
+================
+
+The two survivors of section 4, the scheduler's next-group mutant and the
+top's cache clear mutant, were compared formally with the RTL. Both were
+proved equal to it at the top's ports for every input sequence, in runs
+where both copies start from the same state with the reset low in the
+first cycle. ``tests/formal/mutants.sh`` runs every proof with Yosys and
+SymbiYosys (``smtbmc`` with yices or z3) into the folder given as its
+argument, ``build/formal`` by default, and fails unless each proof ends in
+PASS. It writes the mutated copies from ``rtl/`` at run time. With
+``--bad`` it runs the same proofs on two mutants that do change the
+outputs, and passes only when both end in a counterexample::
+
+  tests/formal/mutants.sh build/formal
+  tests/formal/mutants.sh build/formal_bad --bad
+
+Each miter holds the RTL and the mutated copy with shared inputs. The
+mutated copy reads the registers of the RTL copy, and besides the outputs
+the next state of every register must agree between the copies. When that
+holds in every state the RTL copy can reach, two copies started from the
+same state never part, so a proof of these assertions by induction proves
+the copies equal. Registers behind a clock gate are read as registers with
+an enable, from a model of the gate cell whose latch is open while the
+clock is low. ``scan_en`` is a free input. Units that the mutant cannot
+reach are cut. Their outputs become inputs that both copies share, and
+their inputs must agree between the copies. The RTL's own assertions are
+left out of the models.
+
+The scheduler alone does not hold the next-group mutant equal, since its
+window port takes any sizes. Its miter therefore assumes a rule of the
+merger's windows. A fetch leader in slot 6 whose size has bit 1 set has
+another such leader in its group. This rule was proved on ``txu_merge``
+from reset, for any input. The merger's proof first shows 32 facts that
+hold for every input and register value. They are the transitivity of the
+line compares through slot 6, the size and outranking groups of each slot
+on the line of slot 6, a second leader on that line, and equal group
+numbers for alike outranking groups. With these facts the rule holds at
+the window port by induction of length 1. The scheduler miter starts with
+the partition's internal reset low and is proved by induction of length
+1. Its strengthening says that a pending window slot 1 is occupied, and
+that an occupied window slot 1 holds a window that obeys the rule.
+
+The cache clear mutant needs the partition's handshake and the fill
+unit's sequence. On ``txu_front``, ``inval_request`` is low two cycles
+after ``inval_done`` was high. On ``txu_fill``, the fill buffer is not
+empty in the cycle of a fill write and in the cycle before it, and outside
+reset in the cycle after it. Both hold from any power-up state. The top's
+miter cuts the partition, the register access unit, the miss table, the
+fill unit, both crossbars, the data banks, the output queue and the tag
+macros, and keeps the tag unit and the invalidation registers of both
+copies. It starts with the core reset low, assumes the two guarantees and
+is proved by induction of length 4. This proof replaces the argument of
+section 4.
+
+The following table gives each proof of one run of the script on this
+machine with four threads. The scheduler's 34 proofs took 53 s together
+and the top's three took 3 min 52 s, 4 min 48 s in all.
+
+===========  ==========================================  ==============  =========  ==========  ============
+Mutant       Proof                                       Engine          Length     Run time    Result
+===========  ==========================================  ==============  =========  ==========  ============
+next-group   32 facts of the merger's registers          smtbmc yices,   1 cycle    13 to 20 s  proved
+                                                         z3 for one      each       each
+next-group   rule at the merger's window port            smtbmc z3       induction  53 s        proved
+                                                                         of 1
+next-group   scheduler miter                             smtbmc yices    induction  22 s        proved equal
+                                                                         of 1
+cache clear  ``inval_request`` after ``inval_done``      smtbmc yices    induction  4 s         proved
+                                                                         of 3
+cache clear  fill buffer around a fill write             smtbmc yices    induction  under 1 s   proved
+                                                                         of 1
+cache clear  top miter                                   smtbmc yices    induction  232 s       proved equal
+                                                                         of 4
+===========  ==========================================  ==============  =========  ==========  ============
+
+The bad mutants hold bit 0 of the same scheduler term at 0, which drops
+the size of a lone fetch in slot 6, and hold ``inval_request_q`` at 1 in
+the clear, which clears the valid bits in every quiet cycle while
+``inval_done`` is low. The same miters with a base case of 12 cycles ended
+in a counterexample for both, in 9 s and 30 s. The scheduler's fails at
+step 3, when window slot 1 holds a window whose group after the head is a
+lone fetch leader in slot 6 and the next head size of that slot differs.
+The top's fails at step 1, the first cycle after the core reset, when the
+mutant clears without a request and sets ``inval_done``. Each trace is
+written as ``trace.vcd`` under its proof in the build folder.
+
+These proofs do not cover the cycles before the first reset, in which
+both copies run from their power-up state and may differ. They rest on
+the model of the clock gate cell and on the RTL of the cut units and the
+merger. The reset synchronizer of the register access unit runs on
+``axi_clk`` but is modelled on the core clock, and it feeds only the cut
+register access unit. The RTL's own assertions were not proved here.
