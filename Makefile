@@ -260,7 +260,7 @@ final-top: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
 # ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
-.PHONY: hold-buffers
+.PHONY: hold-buffers clock-report
 
 # Hold buffers of both routed levels by the endpoint each chain serves, read
 # from the final databases where they lie.
@@ -273,6 +273,19 @@ hold-buffers:
 	  RUN_LOG_NAME_STEM=hold_buffers HOLD_DB=$(TOP)/6_final.odb HOLD_OUT=$(HOLD_DIR)/bayfield_txu \
 	  HOLD_PARTITION=u_front > /dev/null
 	cat $(HOLD_DIR)/txu_front/hold_buffers.txt $(HOLD_DIR)/bayfield_txu/hold_buffers.txt
+
+# Clock insertion and skew of both routed levels at each corner, one corner
+# loaded at a time
+CLOCK_DIR ?= $(BUILD)/clock_report
+
+clock-report:
+	$(call flow,txu_front,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(FRONT)/6_final.odb CLOCK_SDC=$(FRONT)/6_final.sdc \
+	  CLOCK_SPEF=$(FRONT)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/txu_front > /dev/null
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(TOP)/6_final.odb CLOCK_SDC=$(TOP)/6_final.sdc \
+	  CLOCK_SPEF=$(TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null
+	grep -h -B2 'latency$$\|skew$$' $(CLOCK_DIR)/*/clock_*.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -331,7 +344,8 @@ equiv-top: EQUIV_GOLDEN_X     = dont_care
 # ----------------------------------------------------------------------------
 IMAGE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 
-images: doc/images/txu_front.png doc/images/bayfield_txu.png doc/images/bayfield_txu_units.png
+images: doc/images/txu_front.png doc/images/bayfield_txu.png doc/images/bayfield_txu_units.png \
+  doc/images/txu_front_units.png doc/images/txu_front_congestion.png doc/images/bayfield_txu_congestion.png
 
 doc/images/txu_front.png: $(BUILD)/txu_front/check/check.txt flow/image.tcl
 	mkdir -p $(@D)
@@ -345,6 +359,21 @@ doc/images/bayfield_txu_units.png: $(BUILD)/bayfield_txu/check/check.txt $(BUILD
 	python3 scripts/unit_map.py $@ --def $(BUILD)/bayfield_txu/check/bayfield_txu.def \
 	  --inner u_front=$(BUILD)/txu_front/check/txu_front.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/txu_front.lef > $(BUILD)/bayfield_txu/check/units.txt
+
+# Placement of the partition alone, cells coloured by unit
+doc/images/txu_front_units.png: $(BUILD)/txu_front/check/check.txt scripts/unit_map.py
+	mkdir -p $(@D)
+	python3 scripts/unit_map.py $@ --def $(BUILD)/txu_front/check/txu_front.def --zoom 4 \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/txu_front/check/units.txt
+
+# Edges over capacity at the end of global routing, over the final placement
+doc/images/txu_front_congestion.png: $(FRONT_FINAL)/final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $@ --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --report $(BUILD)/txu_front/place/reports/asap7/txu_front/base/congestion_post_recover_power.rpt
+
+doc/images/bayfield_txu_congestion.png: $(TOP_FINAL)/final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $@ --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(ABSTRACT)/txu_front.lef \
+	  --report $(BUILD)/bayfield_txu/place/reports/asap7/bayfield_txu/base/congestion_post_recover_power.rpt
 
 doc/images/bayfield_txu.png: $(TOP_FINAL)/final.def flow/image.tcl
 	mkdir -p $(@D)

@@ -498,6 +498,41 @@ segment: 450 ps for ``quad_*``, 550 ps for the ports that face top logic
 (half the period plus the segment), and 40% of the period plus the segment
 in ``shift``.
 
+9.2 Clock trees and hold
+------------------------
+
+Each level's register tree is built by the layout tool with a skew bound
+of 30 ps. At the top, each SRAM clock pin is driven by a copy of the
+nearest leaf cell, taken from higher in the register tree than that leaf,
+so that the SRAMs are clocked ahead of the registers that launch into them
+and the 50 ps hold of their inputs needs fewer delay cells. The data
+macros hang two levels above their nearest leaf and the tag macros one,
+because the tag macros' input paths had only 50 ps of setup slack at SS,
+against 125 ps or more into the data macros. The read paths, and with
+them the hit pipeline, gain the same time.
+
+Hold is repaired in the layout flow to ``HOLD_SLACK_MARGIN`` above the
+8 ps hold uncertainty, at both corners. The margin of each level is the
+hold that is lost between the flow's repair and the checks that judge the
+level, as measured on the release 1.0 layouts at FF. The measured losses
+are given in the following table, in ps.
+
+===========================================  =========  =====
+Loss                                         Partition  Top
+===========================================  =========  =====
+global routes to the flow's extracted wires  2.1        1.7
+flow to sign-off, extracted                  0.3        0
+partition alone to flat timing               0.6        .
+sum                                          3.0        1.7
+``HOLD_SLACK_MARGIN``                        4          3
+===========================================  =========  =====
+
+Each margin is the sum rounded up to the next picosecond, with one more
+picosecond in hand, because the losses come from single layouts. Up to
+global routing the SRAM clock pins carry 30 ps of hold uncertainty in
+place of 8, because hold into the SRAMs read up to 20 ps worse on
+extracted wires than on global routes.
+
 10. Scan and clock gating
 =========================
 
@@ -510,8 +545,13 @@ partition chain and ``T`` core flip-flops at the top, every chain holds
 ``(8P + T) / 15`` flip-flops, about 2,014 at the freeze (8 chains of 1,355
 in the partition and 19,368 at the top), so the shift time is that of the
 average chain. Flip-flops are swapped to scan cells after the floorplan and
-stitched by location after global placement, the top's segments in the
-strips next to the partition. ASAP7's scan flip-flop has
+stitched by location after global placement, which gives each chain its
+length. Once the clock tree is built, each clock's flip-flops are stitched
+again in the same chains and lengths, leaf by leaf: the leaves follow a
+serpentine over the core and the flip-flops of a leaf follow each other
+by nearest neighbour, so that consecutive flip-flops share a leaf, or sit
+on neighbouring leaves where a leaf ends. A link then needs no delay cell
+for skew between leaves. ASAP7's scan flip-flop has
 only an inverted output, so every chain inverts at each stage. Clock gates
 sit on the output queue entries, fill buffer entries, descriptors and wide
 stage registers, with their test enable on ``scan_en``.

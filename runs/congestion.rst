@@ -79,3 +79,57 @@ Padding the scheduler alone, a wider partition and more padding at the top
 each moved it by a few edges or made it worse, and cost slack. Detailed
 routing of every layout ended without a violation. The overflow stands in
 ``signoff/pending`` with these figures.
+
+5. Release 1.1
+==============
+
+Release 1.1 takes about 22,000 hold buffers out of the two levels (the
+hold record), which the records of release 1.0 had named as part of what
+filled the hot spots. The maps below were drawn by
+``scripts/congestion_map.py`` from the last congestion report of global
+routing, with each edge over capacity as a red square. The maps of release
+1.0 come from its layouts rebuilt on commit d8634b2, those of release 1.1
+from the release run.
+
+.. image:: ../doc/images/txu_front_congestion_1_0.png
+.. image:: ../doc/images/txu_front_congestion.png
+.. image:: ../doc/images/bayfield_txu_congestion_1_0.png
+.. image:: ../doc/images/bayfield_txu_congestion.png
+
+Every run in the following table went to global routing with the settings
+of section 3 unless the row says otherwise. The counts are edges over
+capacity after the first global route and after the last incremental
+route. Rows 2 to 6 were run on the layouts of commit 51babb1, which differ
+from the release layouts only in the ends of the scan chains.
+
+===  =========================================================  ==========  ==========
+Run  Change                                                     Partition   Top
+===  =========================================================  ==========  ==========
+1    release 1.0 layouts, 8,786 and 28,569 hold buffers          26 / 10     55 / 48
+2    chains stitched by leaf, delay cells, margins of 4 and 3    27 / 20     60 / 50
+3    run 2 with the SRAMs clocked higher in the tree             27 / 20     64 / 52
+4    run 3, merger cells padded by two sites a side              64 / 30     .
+5    run 3, output queue cells padded by four sites a side       .           55 / 48
+6    run 3, partition area 28-48 x 84-110 um held to 45% full    52 / 42     .
+7    run 3, a second full global route of 100 rounds at the end  . / 29      .
+8    release 1.1 layouts                                         39 / 16     73 / 60
+===  =========================================================  ==========  ==========
+
+With the buffers gone, the hot spots stayed where they were. In the
+partition they lie in the merger's compare logic where it meets the
+scheduler (x = 33 to 42 um, y = 90 to 104 um), and most of their nets are
+the merger's own or its repair buffers. At the top they lie over the output
+queue's read multiplexers (x = 245 to 315 um, y = 60 to 75 um and 110 to
+122 um), on horizontal edges, where the buffered select nets of the
+multiplexers run across the whole queue. Padding the merger made the rest
+of the partition denser and doubled the count. Padding the output queue
+cleared a few edges and left setup at -7.0 ps at SS. Holding the
+partition's hot spot to 45% moved it to the blockage's western edge
+(x = 21 to 30 um). A second full global route after the repairs ended
+with more edges than the incremental route. The overflow is set by the
+wiring that these two units need in their own area, and none of these
+changes lowered it.
+
+The layouts of both releases were detail-routed without a violation. Runs
+2 to 7 were judged at global routing. The ``global-route-overflow`` row
+stays in ``signoff/pending`` with the figures of run 8.
