@@ -44,7 +44,7 @@ bayfield_txu_rev_b,excepted_endpoints,0
 bayfield_txu_rev_b,exceptions,2
 bayfield_txu_rev_b,hold_slack_ns,0.005991
 bayfield_txu_rev_b,period_ns,1
-bayfield_txu_rev_b,power_mw,155.007
+bayfield_txu_rev_b,power_mw,168.159
 bayfield_txu_rev_b,setup_slack_ns,0.061589
 bayfield_txu_rev_b,synth_cells,69059
 bayfield_txu_rev_b,timed_endpoints,83876
