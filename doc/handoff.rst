@@ -115,27 +115,26 @@ revision A (``scripts/eco_count.py``, run record of the ECO stages).
 =====  =====================================  =======  =======  =========  =================
 ECO    Change                                 Added    Removed  Share      New flip-flops
 =====  =====================================  =======  =======  =========  =================
-1      collapse guard in ``txu_lod``          122      27       0.23%      none
-2      age override in ``txu_sched``          242      4        0.39%      3, on existing
+1      collapse guard in ``txu_lod``          121      28       0.26%      none
+2      age override in ``txu_sched``          214      8        0.40%      3, on existing
                                                                            leaves and chains
 =====  =====================================  =======  =======  =========  =================
 
 Pins, the outline and the clock tree are unchanged by both, and each
 routed netlist is proved equal to its patched RTL. The select loop keeps
-+90.5 ps at SS after ECO 2 with the sign-off's parasitics (+128.4 ps in
++79.2 ps at SS after ECO 2 with the sign-off's parasitics (+127.0 ps in
 revision A). Both revisions end ``SIGNOFF PASS`` at both levels with the
-release bars, and the top's setup and hold are the same in both (+73.7 ps
-at SS, +8.4 ps at FF). Scan chain 2 of the partition grows by ECO
-2's three flip-flops, to 1,371.
+release bars, and the top's setup and hold are the same in both (+61.6 ps
+at SS, +6.0 ps at FF). Scan chain 2 of the partition grows by ECO
+2's three flip-flops, to 1,371. These figures are release 1.1's.
 
 7. Open items
 =============
 
 Every item still open stands in the project's pending list with its
-figure and cause. At release 1.0 that is the global-route overflow left
-in the revision A layouts, which revision B's top shares: 10 edges in the
-partition and 48 at the top, one track each, with detailed routing clean
-and no sign-off check failing. Hold inside the partition at FF is +7.6 ps
-in revision A and +7.1 ps in revision B, under the flow's own 10 ps
-margin. The SS, TT and FF parasitics of the views are one file, since the
-sign-off extraction has one process corner.
+figure and cause. At release 1.1 that is the global-route overflow left
+in the revision A layouts, which revision B's top shares: 16 edges in the
+partition and 60 at the top, one or two tracks each, with detailed
+routing clean and no sign-off check failing. The SS, TT and FF parasitics
+of the views are one file, since the sign-off extraction has one process
+corner.

@@ -47,6 +47,16 @@ release, A         626d3aa     txu_front  sign-off      +38.4     0       +7.6  
 release, A         626d3aa     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``release.rst``
 release, B         626d3aa     txu_front  sign-off      +38.3     0       +7.1   -         0     9,135   ``release.rst``
 release, B         626d3aa     top        sign-off      +73.7     0       +8.4   -         0     16,776  ``release.rst``
+hold fixes         9b8657c     txu_front  final         +21.8     0       +6.8   20        0     8,480   ``hold_repair.rst``
+hold fixes         9b8657c     top        final         +50.5     0       +4.5   50        -     15,009  ``hold_repair.rst``
+SRAM clocks        51babb1     top        final         +59.8     0       +5.3   52        -     14,870  ``hold_repair.rst``
+overflow trials    51babb1     both       global route  -         -       -      20 to 52  -     -       ``congestion.rst``
+release 1.1, A     53619b3     txu_front  sign-off      +33.1     0       +7.0   16        0     8,468   ``release_1_1.rst``
+release 1.1, A1    53619b3     txu_front  sign-off      +33.2     0       +7.0   16        0     8,478   ``release_1_1.rst``
+release 1.1, B     53619b3     txu_front  sign-off      +33.2     0       +7.0   16        0     8,498   ``release_1_1.rst``
+release 1.1, A     53619b3     top        sign-off      +61.6     0       +6.0   60        0     14,976  ``release_1_1.rst``
+release 1.1, A1    53619b3     top        sign-off      +61.6     0       +6.0   60        0     14,976  ``release_1_1.rst``
+release 1.1, B     53619b3     top        sign-off      +61.6     0       +6.0   60        0     14,976  ``release_1_1.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs
