@@ -2,6 +2,7 @@
   "top": "bayfield_txu",
   "files": [
     "rtl/txu_clock_gate.sv",
+    "rtl/txu_sram_clock_gate.sv",
     "rtl/txu_reset_sync.sv",
     "rtl/txu_sram_data.sv",
     "rtl/txu_sram_tag.sv",

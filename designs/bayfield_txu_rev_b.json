@@ -5,6 +5,7 @@
     "build/rev_b/rtl/txu_reset_sync.sv",
     "build/rev_b/rtl/txu_sram_data.sv",
     "build/rev_b/rtl/txu_sram_tag.sv",
+    "build/rev_b/rtl/txu_sram_clock_gate.sv",
     "build/rev_b/rtl/txu_regfile.sv",
     "build/rev_b/rtl/txu_lod.sv",
     "build/rev_b/rtl/txu_addrgen.sv",

@@ -28,6 +28,7 @@
       "rtl/txu_reset_sync.sv",
       "rtl/txu_sram_data.sv",
       "rtl/txu_sram_tag.sv",
+      "rtl/txu_sram_clock_gate.sv",
       "rtl/txu_tags.sv",
       "rtl/txu_miss.sv",
       "rtl/txu_fill.sv",

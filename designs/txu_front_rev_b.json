@@ -28,6 +28,7 @@
       "build/rev_b/rtl/txu_reset_sync.sv",
       "build/rev_b/rtl/txu_sram_data.sv",
       "build/rev_b/rtl/txu_sram_tag.sv",
+      "build/rev_b/rtl/txu_sram_clock_gate.sv",
       "build/rev_b/rtl/txu_tags.sv",
       "build/rev_b/rtl/txu_miss.sv",
       "build/rev_b/rtl/txu_fill.sv",

@@ -134,3 +134,35 @@ proc report_sram_hold_buffers {} {
   puts [format "SRAM inputs %d, buffers before them %d (%.1f an input, at most %d)" \
     $pins $total [expr {double($total) / max($pins, 1)}] $worst]
 }
+
+# Every SRAM clock pin hangs on its own gate, and the gate on the tree. A
+# macro wired past its gate would be clocked on every edge, with no fault
+# in function, so the stage stops on it.
+proc check_sram_clocks {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} continue
+    set net [[$inst findITerm clk] getNet]
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    set gate [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match ICG*DC* [[$gate getMaster] getName]] || $loads != 1} {
+      lappend faults "[$inst getName]: clock pin not driven by a gate of its own"
+      continue
+    }
+    set tree [[$gate findITerm CLK] getNet]
+    set parent ""
+    if {$tree ne "NULL"} {
+      foreach iterm [$tree getITerms] { if {[$iterm isOutputSignal]} { set parent [$iterm getInst] } }
+    }
+    if {$parent eq "" || ![regexp $::tree_cell_pattern [[$parent getMaster] getName]]} {
+      lappend faults "[$inst getName]: gate [$gate getName] not on the register tree"
+    }
+  }
+  foreach fault $faults { puts "SRAM clock fault: $fault" }
+  if {[llength $faults]} { error "[llength $faults] SRAM clock faults" }
+  puts "SRAM clock pins on their own gates: checked"
+}

@@ -1,27 +1,29 @@
 # ============================================================================
-# top_post_cts.tcl : SRAM clocks, port budgets, repair
+# top_post_cts.tcl : SRAM clock gates, port budgets, repair
 # ============================================================================
 
 source $::env(PROJECT)/flow/slack.tcl
 source $::env(PROJECT)/flow/top_clocks.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a copy of the nearest leaf cell of its clock's tree. Driven
-# from the leaf's own input net, the copy clocked the SRAM 20 to 60 ps after
-# the registers that launch into it, which took some 1,400 hold buffers on
-# the SRAM inputs. The copy is driven levels higher in the tree, as
-# SRAM_CLOCK_LEVELS_UP gives for each SRAM master, so that the SRAM is
-# clocked ahead of those registers. The read paths gain what the input
-# paths lose.
+# Each SRAM's gate is driven from the register tree levels above the leaf
+# nearest to it, as SRAM_CLOCK_LEVELS_UP gives for each SRAM master, so
+# that the SRAM is clocked ahead of the registers that launch into it. A
+# leaf's own input net clocked the SRAMs 20 to 60 ps after those registers,
+# which took some 1,400 hold buffers on the SRAM inputs. The read paths gain
+# what the input paths lose. The gate stands where a copy of the leaf cell
+# stood before the gates, so its delay takes that cell's place in the
+# SRAM's arrival.
 set block  [ord::get_db_block]
 set leaves [tree_leaves]
 set index  0
 foreach entry $::srams_off_tree {
-  lassign $entry name clock
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign $entry name gate_name clock
+  set macro [$block findInst $name]
+  set gate  [$block findInst $gate_name]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
 
   set best {}
   foreach leaf [dict get $leaves $clock] {
@@ -31,7 +33,7 @@ foreach entry $::srams_off_tree {
   }
   set leaf [lindex $best 0]
   set source [[$leaf findITerm [leaf_input $leaf]] getNet]
-  set levels [dict get $::env(SRAM_CLOCK_LEVELS_UP) [[[$block findInst $name] getMaster] getName]]
+  set levels [dict get $::env(SRAM_CLOCK_LEVELS_UP) [[$macro getMaster] getName]]
   for {set level 0} {$level < $levels} {incr level} {
     set parent ""
     foreach iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set parent [$iterm getInst] } }
@@ -39,18 +41,11 @@ foreach entry $::srams_off_tree {
     set source [[$parent findITerm [leaf_input $parent]] getNet]
   }
 
-  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clkbuf_$index]
-  set net    [odb::dbNet_create $block sram_clk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm [leaf_input $leaf]] connect $source
-  [$buffer findITerm [leaf_output $leaf]] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $source
   incr index
 }
-puts "SRAM clock pins on the register tree: $index"
-detailed_placement
+puts "SRAM clock gates on the register tree: $index"
+check_sram_clocks
 global_connect
 
 # ----------------------------------------------------------------------------

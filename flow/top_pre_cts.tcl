@@ -1,24 +1,38 @@
 # ============================================================================
-# top_pre_cts.tcl : SRAM clock pins off the tree, large gates split
+# top_pre_cts.tcl : SRAM clock gates off the tree, large gates split
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs and the partition on one macro tree, which
-# clocks the SRAMs far ahead of the registers that feed them. The SRAM clock
-# pins are taken off here and hung on the register tree after it is built
-# (flow/top_post_cts.tcl).
+# clocks the SRAMs far ahead of the registers that feed them. Each SRAM's
+# own clock gate is therefore taken off here, placed beside the macro's
+# clock pin, and hung on the register tree after it is built
+# (flow/top_post_cts.tcl). The net from the gate to the macro stays as it is.
 set ::srams_off_tree {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeram7_128x64}} continue
-  set pin [$inst findITerm clk]
-  lappend ::srams_off_tree [list [$inst getName] [[$pin getNet] getName]]
+  set macro_pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$macro_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM [$inst getName] is not clocked by a clock gate of its own"
+  }
+
+  set pin [$gate findITerm CLK]
+  lappend ::srams_off_tree [list [$inst getName] [$gate getName] [[$pin getNet] getName]]
   $pin disconnect
+
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
 }
-puts "SRAM clock pins taken off the tree: [llength $::srams_off_tree]"
+puts "SRAM clock gates taken off the tree: [llength $::srams_off_tree]"
 
 # ----------------------------------------------------------------------------
 # Large clock gates
@@ -30,7 +44,6 @@ puts "SRAM clock pins taken off the tree: [llength $::srams_off_tree]"
 # tree. The copies share the enables, so the logic is unchanged.
 set gate_limit 256
 set gate_group 160
-set split 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
@@ -66,12 +79,9 @@ foreach inst [$block getInsts] {
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
   }
-  incr split
   puts "Clock gate [$inst getName]: [llength $loads] registers in $copies copies"
 }
-if {$split} {
-  detailed_placement
-  global_connect
-}
+detailed_placement
+global_connect
 
 source $::env(CTS_HOOK_TCL)

@@ -227,6 +227,7 @@ module bayfield_txu (
     .issue_lane_word    (issue_lane_word),
     .issue_lane_slots   (issue_lane_slots),
     .replay_valid       (replay_valid),
+    .replay_enable      (replay_enable),
     .replay_line        (replay_line),
     .replay_entry       (replay_entry),
     .replay_lane_valid  (replay_lane_valid),
@@ -360,6 +361,7 @@ module bayfield_txu (
 
   txu_banks u_banks (
     .clk             (clk),
+    .scan_en         (scan_en),
     .bank_enable     (bank_enable),
     .bank_write      (bank_write),
     .bank_address    (bank_address),

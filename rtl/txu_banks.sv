@@ -4,6 +4,7 @@
 
 module txu_banks (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic [15:0]   bank_enable,
   input  logic [15:0]   bank_write,
   input  logic [127:0]  bank_address,
@@ -14,6 +15,8 @@ module txu_banks (
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     txu_sram_data u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
+      .clock_enable (bank_enable[bank]),
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[8*bank +: 8]),

@@ -17,6 +17,7 @@ module txu_tags (
   input  logic [127:0]  issue_lane_slots,
 
   input  logic          replay_valid,
+  input  logic          replay_enable,
   input  logic [38:0]   replay_line,
   input  logic [3:0]    replay_entry,
   input  logic [7:0]    replay_lane_valid,
@@ -141,6 +142,7 @@ module txu_tags (
   logic [1:0]             head_way;
   logic [1:0][6:0]        tag_address;
   logic [1:0][1:0]        tag_enable;
+  logic [1:0][1:0]        tag_clock_enable;
   logic [1:0][1:0]        tag_write;
   logic [1:0][1:0][63:0]  tag_word;
   logic [63:0]            merged;
@@ -165,10 +167,22 @@ module txu_tags (
     end
   end
 
+  // The gates open on flip-flop outputs alone, a superset of each macro's
+  // enable. A term registered here would miss the first lookup after an idle
+  // cycle, and s1_valid_next arrives too late for the gates' earlier clock.
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      tag_clock_enable[0][pair] = issue_lookup_valid[0] | replay_enable | ((tag_read | fill_write) & (head_way[1] == pair[0]));
+      tag_clock_enable[1][pair] = issue_lookup_valid[1] | (fill_write & (head_way[1] == pair[0]));
+    end
+  end
+
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     for (genvar pair = 0; pair < 2; pair++) begin : g_pair
       txu_sram_tag u_macro (
         .clk          (clk),
+        .scan_en      (scan_en),
+        .clock_enable (tag_clock_enable[copy][pair]),
         .enable       (tag_enable[copy][pair]),
         .write_enable (tag_write[copy][pair]),
         .address      (tag_address[copy]),
