@@ -277,15 +277,29 @@ hold-buffers:
 # Clock insertion and skew of both routed levels at each corner, one corner
 # loaded at a time
 CLOCK_DIR ?= $(BUILD)/clock_report
+CLOCK_TOP ?= $(TOP)
 
 clock-report:
 	$(call flow,txu_front,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(FRONT)/6_final.odb CLOCK_SDC=$(FRONT)/6_final.sdc \
 	  CLOCK_SPEF=$(FRONT)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/txu_front > /dev/null
 	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(TOP)/6_final.odb CLOCK_SDC=$(TOP)/6_final.sdc \
-	  CLOCK_SPEF=$(TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null
+	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(CLOCK_TOP)/6_final.odb CLOCK_SDC=$(CLOCK_TOP)/6_final.sdc \
+	  CLOCK_SPEF=$(CLOCK_TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null
 	grep -h -B2 'latency$$\|skew$$' $(CLOCK_DIR)/*/clock_*.rpt
+
+# Worst setup and hold of the SRAM gates' enables in both modes, at both
+# corners, on the top's final layout
+GATE_TIMING_DIR ?= $(BUILD)/gate_timing
+GATE_TIMING_TOP ?= $(TOP)
+
+gate-timing:
+	mkdir -p $(GATE_TIMING_DIR)
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/gate_timing.tcl \
+	  RUN_LOG_NAME_STEM=gate_timing GATE_DB=$(GATE_TIMING_TOP)/6_final.odb GATE_SPEF=$(GATE_TIMING_TOP)/6_final.spef \
+	  GATE_MODES='func=$(PROJECT)/constraints/bayfield_txu.func.sdc shift=$(PROJECT)/constraints/bayfield_txu.shift.sdc' \
+	  GATE_OUT=$(GATE_TIMING_DIR)/gate_timing.txt > /dev/null
+	cat $(GATE_TIMING_DIR)/gate_timing.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -457,6 +471,56 @@ reset-x-netlist:
 
 reset-x-bad:
 	tests/reset_x_bad.sh $(RESET_X_DIR)/bad
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+.PHONY: gate-assert gate-assert-bad
+
+# The testbench's directed run in the four-state simulator, with the macro
+# wrappers' gate assertion armed. The bad target forces one data gate and
+# one tag gate shut in copies of the RTL and must see the assertion fail.
+GATE_ASSERT_DIR   ?= $(BUILD)/gate_assert
+GATE_ASSERT_RTL   ?= $(TOP_RTL)
+GATE_ASSERT_TEST  ?= +test=directed
+GATE_ASSERT_BENCH := tb/txu_tb_ref.sv tb/txu_tb_l1.sv tb/txu_tb_axi.sv tb/txu_tb.sv
+
+gate-assert:
+	mkdir -p $(GATE_ASSERT_DIR)
+	printf '%s\n' +incdir+$(PROJECT)/tb $(abspath $(GATE_ASSERT_RTL) $(SIM_MODELS) scripts/scan_cells.v $(GATE_ASSERT_BENCH)) \
+	  > $(GATE_ASSERT_DIR)/files.f
+	$(call simulate,$(GATE_ASSERT_DIR)/files.f,txu_tb,$(GATE_ASSERT_DIR)/sim.log,$(GATE_ASSERT_TEST))
+	grep '^BENCH PASS' $(GATE_ASSERT_DIR)/sim.log
+
+gate-assert-bad:
+	tests/gate_assert_bad.sh $(GATE_ASSERT_DIR)/bad
+
+# Directed cases of the SRAM gates' two hazards: a lookup to the next set
+# after an idle cycle, and a replay after a fill that evicted another line.
+GATING_DIR      ?= $(BUILD)/gating
+GATING_DESIGN   ?= design.json
+GATING_PLUSARGS ?=
+
+.PHONY: gating gating-bad sram-gates sram-gates-bad
+
+GATING_SIMULATOR = $(SIMULATOR_EXE) sim --seed $(SIMULATION_SEED) $(SIMULATION_OPTIONS)
+
+gating:
+	GATING_SIMULATOR='$(GATING_SIMULATOR)' GATING_DESIGN='$(GATING_DESIGN)' GATING_PLUSARGS='$(GATING_PLUSARGS)' \
+	  tests/gating.sh $(GATING_DIR)
+
+gating-bad:
+	GATING_SIMULATOR='$(GATING_SIMULATOR)' tests/gating_bad.sh $(GATING_DIR)/bad
+
+# Each SRAM clock pin on its own gate in the top's final layout, and the
+# same check on a copy with one gate bypassed
+SRAM_GATES_DEF ?= $(TOP_FINAL)/final.def
+
+sram-gates:
+	python3 scripts/check_sram_gates.py $(SRAM_GATES_DEF)
+
+sram-gates-bad:
+	tests/sram_gates_bad.sh $(SRAM_GATES_DEF) $(BUILD)/sram_gates_bad
 
 # ----------------------------------------------------------------------------
 # Hit latency

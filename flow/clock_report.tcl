@@ -21,6 +21,13 @@ foreach corner $::env(CORNERS) {
   report_clock_latency -corner $corner -digits 1
   report_clock_skew -setup -corner $corner -digits 1
   report_clock_skew -hold -corner $corner -digits 1
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~fakeram*"] -filter "name==clk"] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+    if {![regexp {\(\S+ \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    puts [format "SRAM clock arrival %-50s %7.1f" [get_full_name $pin] $late]
+  }
   set text [utl::teeStringEnd]
   set out [open $::env(CLOCK_OUT)/clock_$corner.rpt w]
   puts -nonewline $out $text

@@ -41,6 +41,13 @@ run_step signoff_top    signoff run signoff/bayfield_txu.toml --only lock,design
 run_step model_selftest python3 model/txu_model.py selftest
 run_step check_inputs   bash tests/run_checks.sh
 
+# SRAM clock gates: directed cases and the wrappers' assertion, each also
+# on faulty copies of the RTL
+run_step gating         make gating
+run_step gating_bad     make gating-bad
+run_step gate_assert    make gate-assert
+run_step gate_assert_bad make gate-assert-bad
+
 # Partition through placement, then equivalence
 run_step place_front    make place-front NUM_CORES=8
 run_step equiv_front    make equiv-front

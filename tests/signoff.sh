@@ -78,6 +78,14 @@ layout_checks() {
   run_step reset_x_net_a make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT/6_final.v SCAN_TOP_NETLIST=$TOP/6_final.v
   run_step reset_x_net_b make reset-x-netlist SCAN_FRONT_NETLIST=$FRONT_B/6_final.v SCAN_TOP_NETLIST=$TOP_B/6_final.v \
     RESET_X_DIR=build/reset_x_rev_b
+  run_step sram_gates_a  make sram-gates
+  run_step sram_gates_b  make sram-gates SRAM_GATES_DEF=build/bayfield_txu_rev_b/final/final.def
+  run_step sram_gates_bad make sram-gates-bad
+  run_step gating_a     make gating
+  run_step gating_b     make gating GATING_DIR=build/gating_rev_b GATING_DESIGN=designs/bayfield_txu_rev_b.json \
+    GATING_PLUSARGS=+revision=b
+  run_step gating_bad   make gating-bad
+  run_step gate_assert_bad make gate-assert-bad
   run_step hit_latency_a make hit-latency
   run_step hit_latency_b make hit-latency-rev-b
   run_step vt_front_a   python3 scripts/vt_share.py build/txu_front/final/final.def
