@@ -288,6 +288,15 @@ clock-report:
 	  CLOCK_SPEF=$(CLOCK_TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null
 	grep -h -B2 'latency$$\|skew$$' $(CLOCK_DIR)/*/clock_*.rpt
 
+# The top's sign-off power by group: SRAM clock pins, other pins, leakage
+# and fixed figures, the clock network, registers, logic and the partition,
+# with each SRAM's access rate
+POWER_RUN ?= $(BUILD)/signoff/bayfield_txu
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_RUN) --csv $(POWER_RUN)/power_groups.csv > $(POWER_RUN)/power_groups.rst
+	head -40 $(POWER_RUN)/power_groups.rst
+
 # Worst setup and hold of the SRAM gates' enables in both modes, at both
 # corners, on the top's final layout
 GATE_TIMING_DIR ?= $(BUILD)/gate_timing

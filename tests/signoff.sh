@@ -112,6 +112,7 @@ run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
 wait $checks
 
 signoff_step bayfield_txu
+run_step power_groups_a make power-groups
 run_step flat_timing_a make flat-timing
 run_step views_a make views REVISION=a
 run_step views_bad_a make views-bad REVISION=a
@@ -119,6 +120,7 @@ run_step views_bad_a make views-bad REVISION=a
 eco1_step bayfield_txu_rev_a1
 
 signoff_step bayfield_txu_rev_b
+run_step power_groups_b make power-groups POWER_RUN=build/signoff/bayfield_txu_rev_b
 run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
 run_step views_b make views REVISION=b
