@@ -1,5 +1,5 @@
 // ============================================================================
-// txu_outq.sv : output queue of ten beat entries
+// txu_outq.sv : output queue of sixteen beat entries
 // ============================================================================
 
 module txu_outq (
@@ -27,6 +27,7 @@ module txu_outq (
 );
 
   localparam int ENTRIES = 16;
+  localparam int SLOTS   = 16;
 
   logic [ENTRIES-1:0]        entry_alloc;
   logic [ENTRIES-1:0]        entry_leave;
@@ -40,12 +41,18 @@ module txu_outq (
   logic [ENTRIES-1:0][127:0] entry_weight;
   logic [ENTRIES-1:0]        entry_last;
   logic [ENTRIES-1:0][511:0] entry_texel;
-  logic [ENTRIES-1:0]        head;
   logic                      head_ready;
   logic                      load;
   logic [639:0]              head_data;
   logic                      head_last;
   logic                      output_clk;
+
+  // The head and its copies in g_read are equal registers, and synthesis
+  // would share their readers out among them. Each is marked to keep its
+  // own readers. The next head is kept as one net, so that its logic is not
+  // copied into every slot along with them.
+  (* dont_touch = "true" *) logic [ENTRIES-1:0] head;
+  (* keep = "true" *)       logic [ENTRIES-1:0] head_next;
 
   // ==========================================================================
   // Entry storage
@@ -140,21 +147,40 @@ module txu_outq (
   assign head_ready  = |(head & entry_complete);
   assign load        = head_ready && (!filter_valid || filter_ready);
   assign entry_leave = load ? head : '0;
+  assign head_next   = !rst_n ? ENTRIES'(1) : load ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
 
-  // Slots outside the fetch mask leave with texel 0
   always_comb begin
-    head_data = '0;
     head_last = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (head[entry]) begin
+      if (head[entry])
         head_last = head_last | entry_last[entry];
-        for (int slot = 0; slot < 16; slot++) begin
-          head_data[40*slot + 32 +: 8] |= entry_weight[entry][8*slot +: 8];
+    end
+  end
+
+  // Read multiplexers, one slot each
+  // Each slot reads through its own copy of the head, so that no select
+  // net runs across the queue. The copies load the next head, reset
+  // included, which keeps the reset and the load enable off their pins.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_read
+    (* dont_touch = "true" *) logic [ENTRIES-1:0] select;
+    logic [39:0] data;
+
+    always_ff @(posedge clk)
+      select <= head_next;
+
+    // Slots outside the fetch mask leave with texel 0
+    always_comb begin
+      data = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (select[entry]) begin
+          data[39:32] |= entry_weight[entry][8*slot +: 8];
           if (entry_fetch[entry][slot])
-            head_data[40*slot +: 32] |= entry_texel[entry][32*slot +: 32];
+            data[31:0] |= entry_texel[entry][32*slot +: 32];
         end
       end
     end
+
+    assign head_data[40*slot +: 40] = data;
   end
 
   // The entry is freed as its beat moves into the output register, not when
