@@ -166,3 +166,55 @@ proc check_sram_clocks {} {
   if {[llength $faults]} { error "[llength $faults] SRAM clock faults" }
   puts "SRAM clock pins on their own gates: checked"
 }
+
+# Each SRAM gate is tried on each tree net above the leaf nearest to its
+# macro, up to LEVELS levels, and kept on the one that brings the macro's
+# clock closest to the mean register latency plus SRAM_CLOCK_OFFSET of its
+# master, at SS.
+proc tune_sram_clocks {levels} {
+  set block  [ord::get_db_block]
+  set mean   [mean_clock_arrival clk slow]
+  set leaves [tree_leaves]
+  set report {}
+  foreach entry $::srams_off_tree {
+    lassign $entry name gate_name clock
+    set macro  [$block findInst $name]
+    set gate   [$block findInst $gate_name]
+    set target [expr {$mean + [dict get $::env(SRAM_CLOCK_OFFSET) [[$macro getMaster] getName]]}]
+    set macro_pin [get_pins [$macro getName]/clk]
+    lassign [$gate getLocation] gate_x gate_y
+
+    set best {}
+    foreach leaf [dict get $leaves $clock] {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+    }
+    set source [[[lindex $best 0] findITerm [leaf_input [lindex $best 0]]] getNet]
+    set sources [list $source]
+    for {set level 0} {$level < $levels} {incr level} {
+      set parent ""
+      foreach iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set parent [$iterm getInst] } }
+      if {$parent eq "" || ![regexp $::tree_cell_pattern [[$parent getMaster] getName]]} break
+      set source [[$parent findITerm [leaf_input $parent]] getNet]
+      lappend sources $source
+    }
+
+    set best {}
+    foreach source $sources {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $source
+      estimate_parasitics -placement
+      set arrival [lindex [pin_arrival $macro_pin slow] 1]
+      if {$arrival eq ""} continue
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $source $error $arrival] }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $best 0]
+    lappend report [format "%-45s target %6.1f arrival %6.1f (%+.1f) from %s" $name $target \
+      [lindex $best 2] [expr {[lindex $best 2] - $target}] [[lindex $best 0] getName]]
+  }
+  estimate_parasitics -placement
+  puts [join $report \n]
+}

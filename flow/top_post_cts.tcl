@@ -62,6 +62,12 @@ write_report $::env(REPORTS_DIR)/4_cts_tree_hung.rpt { report_tree_balance }
 source $::env(TREE_REPAIR_TCL)
 estimate_parasitics -placement
 
+# The tree differs from build to build, so a fixed number of levels up
+# does not hold the SRAMs' clock arrival. Each gate is moved to the level
+# above its leaf that brings its macro closest to its target.
+tune_sram_clocks 4
+check_sram_clocks
+
 # The axi_clk tree is small and comes out far earlier than the core tree.
 # Its root is delayed until the two agree, so that the crossing paths are
 # timed with the skew of one tree.

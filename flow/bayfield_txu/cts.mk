@@ -34,3 +34,8 @@ export SRAM_HOLD_UNCERTAINTY = 30
 # Their input paths had 125 ps or more of setup slack at SS into the data
 # banks and 50 ps into the tag macros, which therefore go up one level less.
 export SRAM_CLOCK_LEVELS_UP = fakeram_256x64 2 fakeram7_128x64 1
+
+# SRAM clock arrival at SS against the mean register latency, in ps, as
+# release 1.1's layout had them on average. Each gate is then moved to the
+# tree net nearby that comes closest.
+export SRAM_CLOCK_OFFSET = fakeram_256x64 -19.5 fakeram7_128x64 26.8
