@@ -185,3 +185,46 @@ the testbench. The cases below were found.
      - ``rst_n`` must stay low for at least 4 cycles of ``clk`` (interface specification, resets).
      - Stated only. No run holds the reset for fewer cycles.
 
+
+4. Review of the SRAM clock gates
+=================================
+
+Release 1.2 puts a clock gate in front of each of the 20 SRAM macros
+(specification, clock gating of the SRAMs). This changes the clock
+structure, so the change was reviewed as the plan was, by working cases
+through it. The cases below were found, each with its fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R15
+     - critical
+     - No lookup issues at edge -1 and lookup Y (set 6) loads the issue register at edge 0. A tag gate opened by a busy flag registered at edge 0 saw only the idle cycle, so it blocks edge 1 and the compare at edge 2 uses set 5's word. A false hit returns another line's texels, or a false miss fills a line twice.
+     - The tag gates open on flip-flop outputs alone: the issue register's lookup valid of the copy, the replay enable, and the fill's tag read and write.
+     - ``make gating``: 15 cases of an idle gap of 1, 2 or 3 cycles before a lookup to the neighbouring set, on both lookups. ``make gating-bad``: the same cases fail with the tag gates opened by the stage-1 valid. The wrappers' assertion (R19).
+   * - R16
+     - critical
+     - Lookup Z misses, the fill writes the banks while issue is held, and Z's replay hits. A data gate opened from the issue register stays shut for the replay, so the replayed taps return the evicted line's word.
+     - The data gates open on the bank's select from the stage-2 registers, which carry issued and replayed fetches alike, or the fill write. This is the macro's own enable.
+     - ``make gating``: 7 cases of a replay after a fill that evicted a valid line. ``make gating-bad``: they fail with the data gates shut for replays. The wrappers' assertion (R19).
+   * - R17
+     - major
+     - The macro clock pin is 25 fF and the tree builder does not buffer a net of one sink. ICGx1 gives 291 ps of slew and 144 ps of delay at SS, which fails the clock-pin slew limit on all 20 macros, and its delay ratio between SS and FF moves the FF arrival by about 16 ps when SS is matched.
+     - The macro gates are ICGx4DC cells of a wrapper of their own (``txu_sram_clock_gate``), placed beside the macro's clock pin.
+     - The top's sign-off ``clocks`` and ``electrical`` checks, and the SRAM clock arrival at SS and FF against release 1.1 (``make clock-report``).
+   * - R18
+     - major
+     - The tree scripts take each macro clock pin off the tree and hang it on a register-tree net afterwards. With the gate in the wrapper that pin's net is the gate's output, so the lookup fails, or a patched script hangs the macro on an ungated copy of its leaf. Every functional test then passes and the power stays.
+     - The gate's clock pin, not the macro's, is taken off the tree and hung at the macro's tap, and the net from the gate to the macro is left alone. The clock stage stops when a macro clock pin is driven by anything but its own gate.
+     - ``make sram-gates`` on both revisions' final layouts. ``make sram-gates-bad``: the check fails on a copy with one gate bypassed. The sign-off power figure and the macros' rows of its per-instance report.
+   * - R19
+     - major
+     - With the macros as black boxes their clock pins are compare points. The release 1.1 RTL clocks them every cycle and release 1.2 does not, so a proof against release 1.1 fails at the first idle cycle, and no setting shows that an edge with ``ce_in`` low changes nothing.
+     - The netlist is proved equal to the release 1.2 RTL. Each wrapper asserts that ``ce_in`` is never high at an edge that its gate blocks.
+     - The assertion runs in every bench run of the RTL and fails the run. ``make gate-assert-bad``: it fails with the gate enable of data bank 5, and of tag copy 1 pair 0, forced low in copies of the RTL.

@@ -502,14 +502,17 @@ in ``shift``.
 ------------------------
 
 Each level's register tree is built by the layout tool with a skew bound
-of 30 ps. At the top, each SRAM clock pin is driven by a copy of the
-nearest leaf cell, taken from higher in the register tree than that leaf,
-so that the SRAMs are clocked ahead of the registers that launch into them
-and the 50 ps hold of their inputs needs fewer delay cells. The data
-macros hang two levels above their nearest leaf and the tag macros one,
-because the tag macros' input paths had only 50 ps of setup slack at SS,
-against 125 ps or more into the data macros. The read paths, and with
-them the hit pipeline, gain the same time.
+of 30 ps. At the top, each SRAM's clock gate (section 10.1) is kept out of
+the tree builder and then driven from higher in the register tree than
+the leaf nearest to its macro, so that the SRAMs are clocked ahead of the
+registers that launch into them and the 50 ps hold of their inputs needs
+fewer delay cells. The data gates hang two levels above their nearest leaf
+and the tag gates one, because the tag macros' input paths had only 50 ps
+of setup slack at SS, against 125 ps or more into the data macros. The
+read paths, and with them the hit pipeline, gain the same time. The gate
+stands where release 1.1 had a copy of the leaf cell, and the net from the
+gate to the macro is not buffered. The clock stage stops if a macro clock
+pin is driven by anything but its own gate.
 
 Hold is repaired in the layout flow to ``HOLD_SLACK_MARGIN`` above the
 8 ps hold uncertainty, at both corners. The margin of each level is the
@@ -555,6 +558,45 @@ for skew between leaves. ASAP7's scan flip-flop has
 only an inverted output, so every chain inverts at each stage. Clock gates
 sit on the output queue entries, fill buffer entries, descriptors and wide
 stage registers, with their test enable on ``scan_en``.
+
+10.1 SRAM clock gates
+---------------------
+
+Each SRAM macro is clocked through a clock gate of its own, inside its
+wrapper (``txu_sram_data``, ``txu_sram_tag``). The macro's Liberty view
+charges 1.345 pJ on every clock edge whether or not ``ce_in`` is high, so
+an idle macro draws 2.69 mW at 1 GHz unless its clock stops. The gate is
+an ICGx4DC cell (``txu_sram_clock_gate``), sized for the macro's 25 fF
+clock pin, which it drives alone from beside the pin. An ICGx1 would give
+291 ps of slew at SS.
+
+Each gate's enable is a superset of its macro's ``ce_in``, so that no
+access is lost. The enables are given in the following table.
+
+=============  ==============================================================
+Macro          Gate enable
+=============  ==============================================================
+data bank b    the bank's select from the stage-2 registers, which carry
+               issued and replayed fetches alike, or the fill write of its
+               half (the macro's own ``ce_in``)
+tag, copy 0    the issue register's lookup 0 valid, the replay enable, or the
+               fill's tag read or tag write of the pair
+tag, copy 1    the issue register's lookup 1 valid, or the fill's tag write of
+               the pair
+=============  ==============================================================
+
+The tag gates take flip-flop outputs alone. A flag registered at the tag
+macros' own edge would miss the first lookup after an idle cycle, and the
+stage-1 select that drives ``ce_in`` arrives too late for the gate's
+earlier clock. A tag gate therefore also opens for a lookup whose lanes
+all lost their banks, which reads the macro for nothing.
+
+``scan_en`` masks every enable, and the gates' test enable is tied low,
+so no macro is clocked or written during shift. No reset writes a macro,
+and a shut gate is the macro's idle state, so the gates have no reset
+term. Each wrapper asserts at every edge of ``clk`` in function that
+``ce_in`` is never high while its gate's enable is low. The assertion runs
+in every simulation of the RTL and fails the run.
 
 11. Throughput and size
 =======================

@@ -94,7 +94,7 @@ from the release run.
 .. image:: ../doc/images/txu_front_congestion_1_0.png
 .. image:: ../doc/images/txu_front_congestion.png
 .. image:: ../doc/images/bayfield_txu_congestion_1_0.png
-.. image:: ../doc/images/bayfield_txu_congestion.png
+.. image:: ../doc/images/bayfield_txu_congestion_1_1.png
 
 Every run in the following table went to global routing with the settings
 of section 3 unless the row says otherwise. The counts are edges over
@@ -133,3 +133,105 @@ changes lowered it.
 The layouts of both releases were detail-routed without a violation. Runs
 2 to 7 were judged at global routing. The ``global-route-overflow`` row
 stays in ``signoff/pending`` with the figures of run 8.
+
+6. Output queue read slices
+===========================
+
+The output queue reads each of its 640 filter bits from 16 entries under
+the head, a one-hot register of 16 bits. In release 1.1 each head bit
+reached the multiplexers of all 40 bits of all 16 slots through buffer
+trees that ran across the whole queue, and section 5 placed the top's
+remaining overflow there. Three forms of a read select kept beside each
+slot were tried, first on the release 1.1 RTL and layout settings, with
+the partition of the release run:
+
+* slot copies: each slot (40 filter bits) reads through its own 16-bit
+  copy of the head, which rotates with it, 256 flip-flops in all.
+  Synthesis kept all 256, but as equal registers it shared their readers
+  out among them, so most copies still drove other slots' multiplexers
+  (one copy of slot 2 at x = 190 um reached loads at x = 377 um);
+* copies marked: the head and the copies are marked so that each keeps
+  its own readers, still with a reset and a load enable on every copy;
+* copies on next head: as marked, and each copy loads a kept next-head
+  net every cycle, reset included, so that neither the reset nor the load
+  enable reaches the copies. This form is in the RTL since commit
+  534801e.
+
+The filter port sees the same beats in the same cycles in all three. The
+sign-off bench passed with ``cycles_per_quad`` 1.921 on each, the
+synthesized top was proved equal to its RTL (``make equiv-top``), and the
+new ``txu_outq`` was proved equal at its ports to the release 1.1 module
+after two cycles of reset, a check that fails on a copy that loads one
+cycle late. The release 1.1 top built again the same way gave the release
+figures and the same map as section 5.
+
+Each trial then ran again on the release 1.2 RTL, with the SRAM clock
+gates. The following table gives the edges over capacity in the first and
+last congestion reports, the setup slack at SS on global routes, the hold
+buffers inserted after the tree and after global routing (for runs 8, 14
+and 15 the same count as ``make hold-buffers`` gives) and the standard-cell
+area after the last repair. Slack is in ps and area in um2. Runs 9 to 11
+were built with 4 threads and runs 12 to 15 with 8.
+
+===  ======================================================  =======  =====  ============  ======
+Run  Change                                                  Edges    Setup  Hold buffers  Area
+===  ======================================================  =======  =====  ============  ======
+8    release 1.1 layouts (3efa592)                           73 / 60  +49.3  6,457         14,976
+9    slot copies                                             52 / 43  +83.3  6,985         14,874
+10   copies marked                                           27 / 20  +17.6  4,564         14,885
+11   copies on next head                                     23 / 13  +34.8  7,538         14,994
+12   SRAM clock gates alone (6af852b)                        59 / 49  +16.3  5,879         14,818
+13   SRAM clock gates and slot copies                        80 / 69  +36.3  5,231         14,838
+14   SRAM clock gates and copies on next head (534801e)      32 / 26  +63.4  4,612         14,839
+15   run 14, SRAM gate taps chosen by arrival (173fac4)      29 / 19  +26.2  4,553         14,845
+===  ======================================================  =======  =====  ============  ======
+
+The router's own log counts a few more edges than the reports (81 / 66
+for run 8, 23 / 13 for run 11, 30 / 21 for run 15). Run 8 had nine edges
+two tracks over and runs 10, 11, 14 and 15 none or one. Detailed routing
+ended without a violation in every run. Run 15 is the release 1.2 layout.
+
+.. image:: ../doc/images/bayfield_txu_congestion_slot_copies.png
+.. image:: ../doc/images/bayfield_txu_congestion_copies_marked.png
+.. image:: ../doc/images/bayfield_txu_congestion_next_head.png
+.. image:: ../doc/images/bayfield_txu_congestion_gates_slot_copies.png
+.. image:: ../doc/images/bayfield_txu_congestion.png
+
+The maps above are those of runs 9, 10, 11, 13 and 15. Release 1.1's hot
+spot over the read multiplexers (x = 246 to 321 um, y = 105 to 125 um,
+section 5) shrank in run 9 to x = 245 to 283 um, y = 88 to 104 um, and in
+runs 11 and 15 broke up into single edges one track over. In run 13 the
+slot copies left a hot spot like release 1.1's, because synthesis again
+shared the copies' readers out.
+
+The nets that the reports list on each edge were traced back through
+buffers to the cell that drives them. The select nets were not the main
+users of the hot edges. Of the 1,227 nets on the 60 edges of run 8, 884
+are the return crossbar's lane words (``u_return_xbar.g_lane[].word``)
+and their buffers, 174 run between the queue's own gates, and only 6 are
+the head's select trees. In run 11 the lane words still make 179 of the
+257 nets on the 13 edges. Each lane word feeds all 16 slots, and this
+fan-out sets the overflow that is left. The marked copies shortened the
+select nets and let the placer keep each slot's registers together,
+which left the lane words room to pass.
+
+On the release 1.1 RTL the slot copies gained 34.0 ps of setup on global
+routes and the copies on next head lost 14.5 ps, with the worst path inside
+the tag unit (``u_tags.s1_line[45]`` to ``u_tags.valid_q[311]``). With
+the SRAM gates the copies on next head gained 47.1 ps against the gates
+alone (run 14 against run 12), and lowered the overflow from 49 to 26
+edges, so they are kept. The slot copies raised it there to 69. Choosing
+the SRAM gates' taps by arrival (run 15, power record) cost 37.2 ps of the
+setup on global routes and left +51.6 ps at SS after the final stage.
+
+The following items were not checked or did not pass:
+
+* Each run was built once, and section 4 saw the count move by about ten
+  edges with small netlist changes. Runs 9 and 13 lie within that spread
+  of their bases, runs 10, 11, 14 and 15 well beyond it.
+* Run 11 had 1,081 more hold buffers than run 8. With the SRAM gates the
+  same RTL gave 4,612 (run 14).
+* Runs 9 to 13 went no further than the final stage, so sign-off timing,
+  the gate-level runs and the scan flush were not run on them.
+* The overflow did not reach zero, so the ``global-route-overflow`` row
+  stays in ``signoff/pending`` with the figures of the release 1.2 run.
