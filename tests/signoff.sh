@@ -5,8 +5,8 @@
 #
 # Usage: tests/signoff.sh [--release]
 #
-# The sign-off command runs one level at a time, partitions first, since
-# each top's levels check reads its partition's run. The own checks that
+# The sign-off command runs the partitions first, since each top's levels
+# check reads its partition's run. The own checks that
 # read only the layouts run beside the partitions' sign-off, and those that
 # read a sign-off run's exports follow it.
 set -uo pipefail
@@ -33,15 +33,16 @@ run_step() {
   fi
 }
 
+# signoff_step NAME [BARS [JOBS]]
 signoff_step() {
-  run_step "signoff_$1" signoff run "signoff/$1.toml" -j "$JOBS" ${2-$RELEASE} --out "build/signoff/$1"
+  run_step "signoff_$1" signoff run "signoff/$1.toml" -j "${3:-$JOBS}" ${2-$RELEASE} --out "build/signoff/$1"
   grep -h '^SIGNOFF' "$OUT/signoff_$1.log" | sed "s/^/      /"
 }
 
 # ECO 1 alone is signed off whole without the release bars, because the
 # testbench's directed run for it stands open in signoff/pending.
 eco1_step() {
-  signoff_step "$1" ""
+  signoff_step "$1" "" "${2:-$JOBS}"
 }
 
 FRONT=build/txu_front/place/results/asap7/txu_front/base
@@ -81,6 +82,7 @@ layout_checks() {
   run_step sram_gates_a  make sram-gates
   run_step sram_gates_b  make sram-gates SRAM_GATES_DEF=build/bayfield_txu_rev_b/final/final.def
   run_step sram_gates_bad make sram-gates-bad
+  run_step gate_timing  make gate-timing NUM_CORES=2
   run_step gating_a     make gating
   run_step gating_b     make gating GATING_DIR=build/gating_rev_b GATING_DESIGN=designs/bayfield_txu_rev_b.json \
     GATING_PLUSARGS=+revision=b
@@ -104,22 +106,32 @@ checks=$!
 # ----------------------------------------------------------------------------
 # Sign-off, partitions first
 # ----------------------------------------------------------------------------
-signoff_step txu_front
-eco1_step txu_front_eco1
-signoff_step txu_front_rev_b
+# The three partitions run side by side, and so do the two later tops once
+# revision A's top has passed, each with a share of the jobs.
+signoff_step txu_front "$RELEASE" $((JOBS / 3 + 1)) &
+partitions=$!
+eco1_step txu_front_eco1 $((JOBS / 3 + 1)) &
+partitions="$partitions $!"
+signoff_step txu_front_rev_b "$RELEASE" $((JOBS / 3 + 1)) &
+wait $partitions $!
 run_step select_loop_a make select-loop
 run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
 wait $checks
 
 signoff_step bayfield_txu
-run_step power_groups_a make power-groups
-run_step flat_timing_a make flat-timing
-run_step views_a make views REVISION=a
-run_step views_bad_a make views-bad REVISION=a
+revision_a_checks() {
+  run_step power_groups_a make power-groups
+  run_step flat_timing_a make flat-timing
+  run_step views_a make views REVISION=a
+  run_step views_bad_a make views-bad REVISION=a
+}
+revision_a_checks &
+tops=$!
 
-eco1_step bayfield_txu_rev_a1
-
-signoff_step bayfield_txu_rev_b
+eco1_step bayfield_txu_rev_a1 $((JOBS / 2)) &
+tops="$tops $!"
+signoff_step bayfield_txu_rev_b "$RELEASE" $((JOBS / 2)) &
+wait $tops $!
 run_step power_groups_b make power-groups POWER_RUN=build/signoff/bayfield_txu_rev_b
 run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
