@@ -106,8 +106,7 @@ checks=$!
 # ----------------------------------------------------------------------------
 # Sign-off, partitions first
 # ----------------------------------------------------------------------------
-# The three partitions run side by side, and so do the two later tops once
-# revision A's top has passed, each with a share of the jobs.
+# The three partitions run side by side, each with a third of the jobs.
 signoff_step txu_front "$RELEASE" $((JOBS / 3 + 1)) &
 partitions=$!
 eco1_step txu_front_eco1 $((JOBS / 3 + 1)) &
@@ -126,12 +125,13 @@ revision_a_checks() {
   run_step views_bad_a make views-bad REVISION=a
 }
 revision_a_checks &
-tops=$!
+after_a=$!
 
-eco1_step bayfield_txu_rev_a1 $((JOBS / 2)) &
-tops="$tops $!"
-signoff_step bayfield_txu_rev_b "$RELEASE" $((JOBS / 2)) &
-wait $tops $!
+# The tops run one at a time: a top's routing check alone takes some 8 GB,
+# and three at once ran out of memory.
+eco1_step bayfield_txu_rev_a1
+signoff_step bayfield_txu_rev_b
+wait $after_a
 run_step power_groups_b make power-groups POWER_RUN=build/signoff/bayfield_txu_rev_b
 run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
