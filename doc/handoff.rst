@@ -101,8 +101,10 @@ Chains   Clock        Length       Path
 =======  ===========  ===========  =============================================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The clock gates
-take ``scan_en`` as their test enable. The reset synchronizers'
-flip-flops are not on a chain.
+of the registers take ``scan_en`` as their test enable. The 20 SRAM macros
+are not on a chain, and their own clock gates are shut while ``scan_en``
+is high, so no macro is clocked or written during shift. The reset
+synchronizers' flip-flops are not on a chain.
 
 6. Revision B against revision A
 ================================

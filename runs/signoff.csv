@@ -4,51 +4,51 @@ bayfield_txu,bench_head_wait_max,15
 bayfield_txu,bench_peak2_cycles_per_quad,1.005
 bayfield_txu,bench_peak4_cycles_per_quad,2.01
 bayfield_txu,bench_peak_cycles_per_quad,1.005
-bayfield_txu,cell_area_um2,14975.8
+bayfield_txu,cell_area_um2,14845.3
 bayfield_txu,core_area_um2,73084.3
 bayfield_txu,die_area_um2,75580.4
 bayfield_txu,excepted_endpoints,0
 bayfield_txu,exceptions,2
-bayfield_txu,hold_slack_ns,0.005991
+bayfield_txu,hold_slack_ns,0.005715
 bayfield_txu,period_ns,1
-bayfield_txu,power_mw,167.869
-bayfield_txu,setup_slack_ns,0.061589
-bayfield_txu,synth_cells,69059
-bayfield_txu,timed_endpoints,83876
-bayfield_txu,wire_length_um,1.2848e+06
+bayfield_txu,power_mw,131.923
+bayfield_txu,setup_slack_ns,0.061961
+bayfield_txu,synth_cells,70592
+bayfield_txu,timed_endpoints,83444
+bayfield_txu,wire_length_um,1.32506e+06
 bayfield_txu_rev_a1,bench_cycles_per_quad,1.921
 bayfield_txu_rev_a1,bench_peak2_cycles_per_quad,1.005
 bayfield_txu_rev_a1,bench_peak4_cycles_per_quad,2.01
 bayfield_txu_rev_a1,bench_peak_cycles_per_quad,1.005
-bayfield_txu_rev_a1,cell_area_um2,14975.8
+bayfield_txu_rev_a1,cell_area_um2,14845.3
 bayfield_txu_rev_a1,core_area_um2,73084.3
 bayfield_txu_rev_a1,die_area_um2,75580.4
 bayfield_txu_rev_a1,excepted_endpoints,0
 bayfield_txu_rev_a1,exceptions,2
-bayfield_txu_rev_a1,hold_slack_ns,0.005991
+bayfield_txu_rev_a1,hold_slack_ns,0.005715
 bayfield_txu_rev_a1,period_ns,1
-bayfield_txu_rev_a1,power_mw,167.884
-bayfield_txu_rev_a1,setup_slack_ns,0.061589
-bayfield_txu_rev_a1,synth_cells,69059
-bayfield_txu_rev_a1,timed_endpoints,83876
-bayfield_txu_rev_a1,wire_length_um,1.2848e+06
+bayfield_txu_rev_a1,power_mw,131.938
+bayfield_txu_rev_a1,setup_slack_ns,0.061961
+bayfield_txu_rev_a1,synth_cells,70592
+bayfield_txu_rev_a1,timed_endpoints,83444
+bayfield_txu_rev_a1,wire_length_um,1.32506e+06
 bayfield_txu_rev_b,bench_cycles_per_quad,1.895
 bayfield_txu_rev_b,bench_head_wait_max,4
 bayfield_txu_rev_b,bench_peak2_cycles_per_quad,1.005
 bayfield_txu_rev_b,bench_peak4_cycles_per_quad,2.01
 bayfield_txu_rev_b,bench_peak_cycles_per_quad,1.005
-bayfield_txu_rev_b,cell_area_um2,14975.8
+bayfield_txu_rev_b,cell_area_um2,14845.3
 bayfield_txu_rev_b,core_area_um2,73084.3
 bayfield_txu_rev_b,die_area_um2,75580.4
 bayfield_txu_rev_b,excepted_endpoints,0
 bayfield_txu_rev_b,exceptions,2
-bayfield_txu_rev_b,hold_slack_ns,0.005991
+bayfield_txu_rev_b,hold_slack_ns,0.005715
 bayfield_txu_rev_b,period_ns,1
-bayfield_txu_rev_b,power_mw,168.159
-bayfield_txu_rev_b,setup_slack_ns,0.061589
-bayfield_txu_rev_b,synth_cells,69059
-bayfield_txu_rev_b,timed_endpoints,83876
-bayfield_txu_rev_b,wire_length_um,1.2848e+06
+bayfield_txu_rev_b,power_mw,132.399
+bayfield_txu_rev_b,setup_slack_ns,0.061961
+bayfield_txu_rev_b,synth_cells,70592
+bayfield_txu_rev_b,timed_endpoints,83444
+bayfield_txu_rev_b,wire_length_um,1.32506e+06
 txu_front,bench_cycles_per_quad,1.921
 txu_front,bench_head_wait_max,15
 txu_front,bench_peak2_cycles_per_quad,1.005
