@@ -503,16 +503,28 @@ in ``shift``.
 
 Each level's register tree is built by the layout tool with a skew bound
 of 30 ps. At the top, each SRAM's clock gate (section 10.1) is kept out of
-the tree builder and then driven from higher in the register tree than
-the leaf nearest to its macro, so that the SRAMs are clocked ahead of the
-registers that launch into them and the 50 ps hold of their inputs needs
-fewer delay cells. The data gates hang two levels above their nearest leaf
-and the tag gates one, because the tag macros' input paths had only 50 ps
-of setup slack at SS, against 125 ps or more into the data macros. The
-read paths, and with them the hit pipeline, gain the same time. The gate
-stands where release 1.1 had a copy of the leaf cell, and the net from the
-gate to the macro is not buffered. The clock stage stops if a macro clock
-pin is driven by anything but its own gate.
+the tree builder, placed beside its macro's clock pin, and then driven
+from higher in the register tree than the leaf nearest to its macro, so
+that the SRAMs are clocked ahead of the registers that launch into them
+and the 50 ps hold of their inputs needs fewer delay cells. The net from
+the gate to the macro is not buffered, and the clock stage stops if a
+macro clock pin is driven by anything but its own gate.
+
+The tag macros are clocked later than the data macros, because their
+input paths had only 50 ps of setup slack at SS, against 125 ps or more
+into the data macros. The read paths, and with them the hit pipeline, gain
+what the input paths give. The arrival of each macro's clock at SS is set
+against the mean register latency of ``clk``, at the offsets that release
+1.1's layout had on average, given in the following table. The clock stage
+tries each gate on the tree nets up to four levels above its leaf and
+keeps the one that comes closest on its estimated wires.
+
+==================  ===========================  =====================
+Macros              Offset from mean latency     Release 1.1 range
+==================  ===========================  =====================
+data (16)           -19.5 ps                     -29.6 to -10.1 ps
+tag (4)             +26.8 ps                     +23.3 to +29.9 ps
+==================  ===========================  =====================
 
 Hold is repaired in the layout flow to ``HOLD_SLACK_MARGIN`` above the
 8 ps hold uncertainty, at both corners. The margin of each level is the

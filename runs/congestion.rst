@@ -3,9 +3,9 @@
    congestion.rst : global-route overflow of both levels
    ============================================================================
 
-=====================================
+=======================================
 Run: global-route overflow, both levels
-=====================================
+=======================================
 
 1. Problem
 ==========
@@ -102,18 +102,18 @@ capacity after the first global route and after the last incremental
 route. Rows 2 to 6 were run on the layouts of commit 51babb1, which differ
 from the release layouts only in the ends of the scan chains.
 
-===  =========================================================  ==========  ==========
-Run  Change                                                     Partition   Top
-===  =========================================================  ==========  ==========
-1    release 1.0 layouts, 8,786 and 28,569 hold buffers          26 / 10     55 / 48
-2    chains stitched by leaf, delay cells, margins of 4 and 3    27 / 20     60 / 50
-3    run 2 with the SRAMs clocked higher in the tree             27 / 20     64 / 52
-4    run 3, merger cells padded by two sites a side              64 / 30     .
-5    run 3, output queue cells padded by four sites a side       .           55 / 48
-6    run 3, partition area 28-48 x 84-110 um held to 45% full    52 / 42     .
-7    run 3, a second full global route of 100 rounds at the end  . / 29      .
-8    release 1.1 layouts                                         39 / 16     73 / 60
-===  =========================================================  ==========  ==========
+===  ===========================================================  ==========  ==========
+Run  Change                                                       Partition   Top
+===  ===========================================================  ==========  ==========
+1    release 1.0 layouts, 8,786 and 28,569 hold buffers            26 / 10     55 / 48
+2    chains stitched by leaf, delay cells, margins of 4 and 3      27 / 20     60 / 50
+3    run 2 with the SRAMs clocked higher in the tree               27 / 20     64 / 52
+4    run 3, merger cells padded by two sites a side                64 / 30     .
+5    run 3, output queue cells padded by four sites a side         .           55 / 48
+6    run 3, partition area 28-48 x 84-110 um held to 45% full      52 / 42     .
+7    run 3, a second full global route of 100 rounds at the end    . / 29      .
+8    release 1.1 layouts                                           39 / 16     73 / 60
+===  ===========================================================  ==========  ==========
 
 With the buffers gone, the hot spots stayed where they were. In the
 partition they lie in the merger's compare logic where it meets the
