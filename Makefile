@@ -278,14 +278,17 @@ hold-buffers:
 # loaded at a time
 CLOCK_DIR ?= $(BUILD)/clock_report
 CLOCK_TOP ?= $(TOP)
+CLOCK_CORNERS ?= slow fast
 
 clock-report:
-	$(call flow,txu_front,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(FRONT)/6_final.odb CLOCK_SDC=$(FRONT)/6_final.sdc \
-	  CLOCK_SPEF=$(FRONT)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/txu_front > /dev/null
-	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_report CLOCK_DB=$(CLOCK_TOP)/6_final.odb CLOCK_SDC=$(CLOCK_TOP)/6_final.sdc \
-	  CLOCK_SPEF=$(CLOCK_TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call flow,txu_front,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner CLOCK_DB=$(FRONT)/6_final.odb CLOCK_SDC=$(FRONT)/6_final.sdc \
+	    CLOCK_SPEF=$(FRONT)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/txu_front > /dev/null || exit 1; \
+	  $(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/clock_report.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner CLOCK_DB=$(CLOCK_TOP)/6_final.odb CLOCK_SDC=$(CLOCK_TOP)/6_final.sdc \
+	    CLOCK_SPEF=$(CLOCK_TOP)/6_final.spef CLOCK_OUT=$(CLOCK_DIR)/bayfield_txu > /dev/null || exit 1; \
+	done
 	grep -h -B2 'latency$$\|skew$$' $(CLOCK_DIR)/*/clock_*.rpt
 
 # The top's sign-off power by group: SRAM clock pins, other pins, leakage

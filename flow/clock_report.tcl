@@ -2,20 +2,30 @@
 # clock_report.tcl : clock insertion and skew by corner
 # ============================================================================
 #
-# Run in the flow's environment on CLOCK_DB, with the SPEF CLOCK_SPEF read
-# for each corner. CLOCK_OUT receives the timer's latency and skew reports
-# of each corner, one corner loaded at a time.
+# Run in the flow's environment on CLOCK_DB, once for each corner with
+# CORNERS naming that corner alone, and the SPEF CLOCK_SPEF read for it.
+# CLOCK_OUT receives the timer's latency and skew reports of the corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_DB)
-read_sdc $::env(CLOCK_SDC)
+
+# The written constraints name the slow library of each port's driving
+# cell; a copy without the name finds the cell in the corner loaded.
+file mkdir $::env(CLOCK_OUT)
+set in [open $::env(CLOCK_SDC)]
+set text [regsub -all -line {^(set_driving_cell) -library \S+} [read $in] {\1}]
+close $in
+set sdc $::env(CLOCK_OUT)/constraints_$::env(CORNERS).sdc
+set out [open $sdc w]
+puts -nonewline $out $text
+close $out
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(CLOCK_SPEF)
 }
 
-file mkdir $::env(CLOCK_OUT)
 foreach corner $::env(CORNERS) {
   utl::teeStringBegin
   report_clock_latency -corner $corner -digits 1
