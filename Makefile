@@ -228,7 +228,7 @@ TOP_FINAL := $(BUILD)/bayfield_txu/final
 TOP_CTS_SCRIPTS   := flow/bayfield_txu/cts.mk flow/top_pre_cts.tcl flow/top_post_cts.tcl \
                      flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl \
                      flow/scan_restitch.tcl flow/hold_cells.tcl
-TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/pre_grt.tcl flow/top_pre_grt.tcl flow/top_post_grt.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/pre_grt.tcl flow/top_post_grt.tcl
 TOP_FINAL_SCRIPTS := $(TOP_ROUTE_SCRIPTS) flow/top_post_final.tcl flow/top_bumps.tcl
 
 $(eval $(call stamp,$(TOP_STAMP)/cts.sha,,$(TOP)/3_place.odb constraints/bayfield_txu.sdc $(TOP_CTS_SCRIPTS)))

@@ -167,117 +167,54 @@ proc check_sram_clocks {} {
   puts "SRAM clock pins on their own gates: checked"
 }
 
-# {macro gate} of each SRAM, read from the layout: the gate is the one
-# driver of the macro's clock pin.
-proc sram_gates {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::sram_masters} continue
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { lappend found [list $inst [$iterm getInst]] }
-    }
-  }
-  return $found
-}
-
-# Nets of the tree of CLOCK, from its port down to the leaves' outputs.
-proc clock_tree_nets {clock} {
-  set found {}
-  set nets [list [[ord::get_db_block] findNet $clock]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp $::tree_cell_pattern [[$inst getMaster] getName]]} continue
-      set out [[$inst findITerm [leaf_output $inst]] getNet]
-      if {$out ne "NULL"} { lappend nets $out }
-    }
-  }
-  return $found
-}
-
-# Late clock arrival at SS at a macro's clock pin or at an instance pin.
-proc sram_arrival {macro} { lindex [pin_arrival [get_pins [$macro getName]/clk] slow] 1 }
-proc iterm_arrival {iterm} {
-  lindex [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow] 1
-}
-
-# Target arrival at SS of a macro's clock on the current wires: release
-# 1.1's arrival at that macro on extracted wires (SRAM_CLOCK_TARGET),
-# scaled by the mean register latency of clk on the current wires against
-# its value on extracted wires (SRAM_CLOCK_REFERENCE). The wire estimates
-# of the clock and route stages make the whole tree slower by 4 and 7%.
-proc sram_clock_target {macro} {
-  set scale [expr {[mean_clock_arrival clk slow] / double($::env(SRAM_CLOCK_REFERENCE))}]
-  set name [string map {\\ {}} [$macro getName]]
-  if {![dict exists $::env(SRAM_CLOCK_TARGET) $name]} { error "no SRAM clock target for $name" }
-  expr {[dict get $::env(SRAM_CLOCK_TARGET) $name] * $scale}
-}
-
-# Moves the clock pin of GATE to NET, on global routes if ROUTED.
-proc hang_gate {gate net routed} {
-  if {$routed} { global_route -start_incremental }
-  set pin [$gate findITerm CLK]
-  $pin disconnect
-  $pin connect $net
-  if {$routed} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
-# Each SRAM gate is moved to the net of the register tree, within RADIUS
-# um of the gate, that brings its macro's clock closest to its target. The
-# arrival at a net's nearest sink plus the gate's own stage predicts the
-# macro's arrival; the COUNT best nets by that and the current one are then
-# tried on the wires of the stage (global routes if ROUTED) and the best
-# is kept.
-proc tune_sram_clocks {radius count routed} {
-  set nets   [clock_tree_nets clk]
+# Each SRAM gate is tried on each tree net above the leaf nearest to its
+# macro, up to LEVELS levels, and kept on the one that brings the macro's
+# clock closest to the mean register latency plus SRAM_CLOCK_OFFSET of its
+# master, at SS.
+proc tune_sram_clocks {levels} {
+  set block  [ord::get_db_block]
+  set mean   [mean_clock_arrival clk slow]
+  set leaves [tree_leaves]
   set report {}
-  foreach pair [sram_gates] {
-    lassign $pair macro gate
-    set target  [sram_clock_target $macro]
-    set current [[$gate findITerm CLK] getNet]
-    set stage   [expr {[sram_arrival $macro] - [iterm_arrival [$gate findITerm CLK]]}]
+  foreach entry $::srams_off_tree {
+    lassign $entry name gate_name clock
+    set macro  [$block findInst $name]
+    set gate   [$block findInst $gate_name]
+    set target [expr {$mean + [dict get $::env(SRAM_CLOCK_OFFSET) [[$macro getMaster] getName]]}]
+    set macro_pin [get_pins [$macro getName]/clk]
     lassign [$gate getLocation] gate_x gate_y
 
-    set predicted {}
-    foreach net $nets {
-      if {$net eq $current} continue
-      set nearest {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} continue
-        lassign [$iterm getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $iterm $distance] }
-      }
-      if {$nearest eq "" || [lindex $nearest 1] > $radius} continue
-      set arrival [iterm_arrival [lindex $nearest 0]]
-      if {$arrival eq ""} continue
-      lappend predicted [list $net [expr {abs($arrival + $stage - $target)}]]
+    set best {}
+    foreach leaf [dict get $leaves $clock] {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
     }
-    set tries [list $current]
-    foreach entry [lrange [lsort -real -index 1 $predicted] 0 [expr {$count - 1}]] {
-      lappend tries [lindex $entry 0]
+    set source [[[lindex $best 0] findITerm [leaf_input [lindex $best 0]]] getNet]
+    set sources [list $source]
+    for {set level 0} {$level < $levels} {incr level} {
+      set parent ""
+      foreach iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set parent [$iterm getInst] } }
+      if {$parent eq "" || ![regexp $::tree_cell_pattern [[$parent getMaster] getName]]} break
+      set source [[$parent findITerm [leaf_input $parent]] getNet]
+      lappend sources $source
     }
 
     set best {}
-    foreach net $tries {
-      if {[[$gate findITerm CLK] getNet] ne $net} { hang_gate $gate $net $routed }
-      set arrival [sram_arrival $macro]
+    foreach source $sources {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $source
+      estimate_parasitics -placement
+      set arrival [lindex [pin_arrival $macro_pin slow] 1]
       if {$arrival eq ""} continue
       set error [expr {abs($arrival - $target)}]
-      if {$best eq "" || $error < [lindex $best 1]} { set best [list $net $error $arrival] }
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $source $error $arrival] }
     }
-    if {[[$gate findITerm CLK] getNet] ne [lindex $best 0]} { hang_gate $gate [lindex $best 0] $routed }
-    lappend report [format "%-45s target %6.1f arrival %6.1f (%+.1f) from %s" [$macro getName] $target \
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $best 0]
+    lappend report [format "%-45s target %6.1f arrival %6.1f (%+.1f) from %s" $name $target \
       [lindex $best 2] [expr {[lindex $best 2] - $target}] [[lindex $best 0] getName]]
   }
+  estimate_parasitics -placement
   puts [join $report \n]
 }

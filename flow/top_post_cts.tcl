@@ -63,9 +63,9 @@ source $::env(TREE_REPAIR_TCL)
 estimate_parasitics -placement
 
 # The tree differs from build to build, so a fixed number of levels up
-# does not hold the SRAMs' clock arrival. Each gate is moved to the tree
-# net nearby that brings its macro closest to its target.
-tune_sram_clocks $::env(SRAM_CLOCK_RADIUS) 4 0
+# does not hold the SRAMs' clock arrival. Each gate is moved to the level
+# above its leaf that brings its macro closest to its target.
+tune_sram_clocks 4
 check_sram_clocks
 
 # The axi_clk tree is small and comes out far earlier than the core tree.

@@ -10,7 +10,7 @@ include $(PROJECT)/flow/bayfield_txu/cts.mk
 # Clock trunks run on M5 to M7, as the wire estimates assume.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M5
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/top_pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top_post_grt.tcl
 
 # ----------------------------------------------------------------------------
