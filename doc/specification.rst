@@ -610,6 +610,14 @@ term. Each wrapper asserts at every edge of ``clk`` in function that
 ``ce_in`` is never high while its gate's enable is low. The assertion runs
 in every simulation of the RTL and fails the run.
 
+On the sustained workload at TT the gates bring the top's power from
+167.9 to 131.9 mW in revision A and from 168.2 to 132.4 mW in revision B,
+and the 16 data macros' own Liberty power (without the fixed figure that
+the drop analysis adds to each macro) from 45.36 to 12.63 mW. The data
+gates open only on the cycles in which their macro is enabled, and the
+tag gates on 60 to 80% of the cycles. These figures come from the sign-off
+runs of release 1.2, split by group in the power record of that release.
+
 11. Throughput and size
 =======================
 
