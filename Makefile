@@ -291,6 +291,30 @@ clock-report:
 	done
 	grep -h -B2 'latency$$\|skew$$' $(CLOCK_DIR)/*/clock_*.rpt
 
+# Trial, not in the release flow: the SRAM gate taps of the routed top
+# moved on extracted wires towards each macro's release 1.1 arrival at SS
+# (make clock-report on that release's layout), in a copy of the database
+TAP_DIR ?= $(BUILD)/tap_eco
+TAP_TARGETS := \
+  u_banks.g_bank[0].u_bank.u_macro 386.1  u_banks.g_bank[1].u_bank.u_macro 387.0 \
+  u_banks.g_bank[2].u_bank.u_macro 395.1  u_banks.g_bank[3].u_bank.u_macro 394.6 \
+  u_banks.g_bank[4].u_bank.u_macro 389.5  u_banks.g_bank[5].u_bank.u_macro 388.3 \
+  u_banks.g_bank[6].u_bank.u_macro 383.7  u_banks.g_bank[7].u_bank.u_macro 376.0 \
+  u_banks.g_bank[8].u_bank.u_macro 384.8  u_banks.g_bank[9].u_bank.u_macro 386.4 \
+  u_banks.g_bank[10].u_bank.u_macro 393.1 u_banks.g_bank[11].u_bank.u_macro 393.4 \
+  u_banks.g_bank[12].u_bank.u_macro 379.5 u_banks.g_bank[13].u_bank.u_macro 382.2 \
+  u_banks.g_bank[14].u_bank.u_macro 375.8 u_banks.g_bank[15].u_bank.u_macro 375.6 \
+  u_tags.g_copy[0].g_pair[0].u_macro.u_macro 434.1 u_tags.g_copy[0].g_pair[1].u_macro.u_macro 435.1 \
+  u_tags.g_copy[1].g_pair[0].u_macro.u_macro 430.1 u_tags.g_copy[1].g_pair[1].u_macro.u_macro 428.5
+
+.PHONY: tap-eco-trial
+tap-eco-trial:
+	mkdir -p $(TAP_DIR)
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/tap_eco.tcl CORNERS=slow \
+	  RUN_LOG_NAME_STEM=tap_eco TAP_DB=$(TOP)/6_final.odb TAP_SDC=$(TOP)/6_final.sdc TAP_OUT=$(TAP_DIR) \
+	  TAP_ITER=5 TAP_TOL=6 TAP_RADIUS=60 TAP_TARGETS='$(TAP_TARGETS)' > $(TAP_DIR)/tap_eco.log
+	grep 'within 10 ps' $(TAP_DIR)/tap_eco.log
+
 # The top's sign-off power by group: SRAM clock pins, other pins, leakage
 # and fixed figures, the clock network, registers, logic and the partition,
 # with each SRAM's access rate
