@@ -543,20 +543,45 @@ def check_scan(report, layout, level, partitions):
         report.check("scan_balance", worst <= BALANCE, "lengths by clock %s, spread %.1f%%, limit %.0f%%%s" %
                      (", ".join(spans), 100 * worst, 100 * BALANCE, unmeasured))
 
-    # scan enable
+    # scan enable. A clock gate in front of an SRAM macro is shut in shift
+    # by scan_en in its enable (design specification, section 10.1), so its
+    # test enable must be tied low instead.
     pins = [it for i in layout.insts for it in i.getITerms()
             if it.getMTerm().getName() == "SE" and not ldb.is_macro(i.getMaster())]
     pins += [it for i in layout.insts if ldb.is_macro(i.getMaster()) for it in i.getITerms()
              if it.getMTerm().getName() == "scan_en"]
+    macro_gates = [it for it in pins if drives_macro_clock(it.getInst())]
+    pins = [it for it in pins if it not in macro_gates]
     astray = [it for it in pins if not it.getNet() or source(it.getNet()) != "scan_en"]
+    untied = [it for it in macro_gates if not tied_low(it)]
     if not pins:
         report.cannot("scan_enable", "no SE pins")
-    elif astray:
-        names = ["%s/%s" % (it.getInst().getName(), it.getMTerm().getName()) for it in astray[:4]]
-        report.check("scan_enable", False, "%d of %d enable pins not on scan_en (%s)" %
-                     (len(astray), len(pins), " ".join(names)))
+    elif astray or untied:
+        names = ["%s/%s" % (it.getInst().getName(), it.getMTerm().getName()) for it in (astray + untied)[:4]]
+        report.check("scan_enable", False, "%d of %d enable pins not on scan_en, %d of %d SRAM clock gates' "
+                     "test enables not tied low (%s)" %
+                     (len(astray), len(pins), len(untied), len(macro_gates), " ".join(names)))
     else:
-        report.check("scan_enable", True, "%d enable pins of flops, clock gates and blocks on scan_en" % len(pins))
+        report.check("scan_enable", True, "%d enable pins of flops, clock gates and blocks on scan_en, "
+                     "%d SRAM clock gates' test enables tied low" % (len(pins), len(macro_gates)))
+
+
+def drives_macro_clock(inst):
+    """True for a clock gate whose output clocks a macro."""
+    gclk = inst.findITerm("GCLK")
+    if gclk is None or not gclk.getNet():
+        return False
+    return any(ldb.is_macro(it.getInst().getMaster()) for it in gclk.getNet().getITerms()
+               if it.getIoType() == "INPUT")
+
+
+def tied_low(iterm):
+    """True where the pin's net is driven by a tie-low cell alone."""
+    net = iterm.getNet()
+    if not net or net.getBTerms():
+        return False
+    drivers = [it for it in net.getITerms() if it.getIoType() == "OUTPUT"]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIELO")
 
 
 # ----------------------------------------------------------------------------

@@ -98,6 +98,8 @@ layout_checks() {
   run_step floorplan_top python3 scripts/check_floorplan.py bayfield_txu build/bayfield_txu/check/bayfield_txu.def \
     --lef build/txu_front/abstract/txu_front.lef --config flow/bayfield_txu/config.mk \
     --partition-def build/txu_front/check/txu_front.def
+  run_step floorplan_gate_bad tests/floorplan_gate_bad.sh build/bayfield_txu/check/bayfield_txu.def \
+    build/txu_front/check/txu_front.def build/txu_front/abstract/txu_front.lef build/floorplan_gate_bad
 }
 
 layout_checks &
