@@ -71,16 +71,23 @@ The drop analysis assumed 50 bumps of 24 um on a 40 um square pitch, 10
 columns by 5 rows centred on the die (x from 13.3 um and y from 17.74 um),
 checkered VDD and VSS, each fed onto the M9 straps of its net under the
 pad. The package must land supply bumps there or closer. The power and
-drop of revision A, from its sign-off, are given in the following table.
+drop of revision A, from its release 1.2 sign-off, are given in the
+following table.
 
 ==========================  ================================
 Figure                      Value
 ==========================  ================================
-power on the workload, TT   169.7 mW
-of which in the SRAMs       136.6 mW, with the added margin
-static drop, VDD            1.34% (9.41 mV)
-static drop, VSS            1.42% (9.91 mV)
+power on the workload, TT   131.9 mW (revision B 132.4 mW)
+of which in the SRAMs       100.6 mW: 20.6 mW from their Liberty
+                            views and 80.0 mW of added margin
+static drop, VDD            1.07% (7.49 mV)
+static drop, VSS            1.15% (8.04 mV)
 ==========================  ================================
+
+Each SRAM macro is clocked through its own clock gate, which opens only
+on the cycles that access the macro (design specification, section
+10.1), so the SRAMs' own power follows the access rate. An idle block
+clocks no macro.
 
 5. Test
 =======
@@ -94,9 +101,9 @@ order of the flip-flops in each chain.
 =======  ===========  ===========  =============================================
 Chains   Clock        Length       Path
 =======  ===========  ===========  =============================================
-0 to 7   ``clk``      2,020-2,021  the partition's chain (1,367 or 1,368), then
-                                   653 flip-flops at the top
-8 to 14  ``clk``      2,020-2,021  the top alone
+0 to 7   ``clk``      2,038        the partition's chain (1,367 or 1,368), then
+                                   670 or 671 flip-flops at the top
+8 to 14  ``clk``      2,037-2,038  the top alone
 15       ``axi_clk``  154          the AXI slave
 =======  ===========  ===========  =============================================
 
@@ -125,18 +132,25 @@ ECO    Change                                 Added    Removed  Share      New f
 Pins, the outline and the clock tree are unchanged by both, and each
 routed netlist is proved equal to its patched RTL. The select loop keeps
 +79.2 ps at SS after ECO 2 with the sign-off's parasitics (+127.0 ps in
-revision A). Both revisions end ``SIGNOFF PASS`` at both levels with the
-release bars, and the top's setup and hold are the same in both (+61.6 ps
-at SS, +6.0 ps at FF). Scan chain 2 of the partition grows by ECO
-2's three flip-flops, to 1,371. These figures are release 1.1's.
+revision A). Revision A ends ``SIGNOFF PASS`` at both levels with the
+release bars, and so does revision B's partition; revision B's top has
+the same layout, and its record runs give the same setup and hold as
+revision A's top (+62.0 ps at SS, +5.7 ps at FF), but its release run
+has not yet ended. Scan chain 2 of the partition grows by ECO 2's three
+flip-flops, to 1,371. These figures are release 1.2's.
 
 7. Open items
 =============
 
 Every item still open stands in the project's pending list with its
-figure and cause. At release 1.1 that is the global-route overflow left
-in the revision A layouts, which revision B's top shares: 16 edges in the
-partition and 60 at the top, one or two tracks each, with detailed
-routing clean and no sign-off check failing. The SS, TT and FF parasitics
-of the views are one file, since the sign-off extraction has one process
-corner.
+figure and cause. At release 1.2 that is:
+
+* the global-route overflow left in the layouts, which revision B's top
+  shares: 16 edges in the partition and 19 at the top, one or two tracks
+  each, with detailed routing clean and no sign-off check failing;
+* the SRAM clock arrival: 6 of the 20 macros are clocked within 10 ps of
+  release 1.1 at SS, the others up to 32.1 ps earlier, with timing met at
+  every corner.
+
+The SS, TT and FF parasitics of the views are one file, since the
+sign-off extraction has one process corner.

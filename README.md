@@ -10,92 +10,134 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ![Routed top level](doc/images/bayfield_txu.png)
 
-## Status: release 1.1
+## Status: release 1.2
 
-**Release 1.1** delivers revisions A and B again, from commit 53619b3,
-with the hold repair moved to its causes. Each of the four configurations
-ended `SIGNOFF PASS` in a whole run with `--release`, made by
-`make signoff RELEASE=1` from an empty `build/` folder in 191 minutes
-(runs/release_1_1.rst). Release 1.0 is commit d8634b2 (runs on 626d3aa),
-which still builds it.
+**Release 1.2** is revisions A and B again, from commit 65a6a31, with a
+clock gate in front of each of the 20 SRAM macros and the output queue
+read through a copy of its head in each slot. It is not yet signed off as
+a release: `make signoff RELEASE=1` from an empty `build/` folder ran for
+292 minutes and was stopped while revision B's top was being signed
+off, so that configuration, and revision B's flat timing, power groups
+and views, did not finish in that run. The other five configurations
+finished, those of the release with `SIGNOFF PASS` under `--release`, and
+one own check, the floorplan check, failed on a fault of its own (below,
+and runs/release_1_2.rst). Revision B's top figures below come from the
+partial runs with `--record` on the same layout that wrote
+runs/signoff.csv (commit bb19c48). Release 1.1 is commit 3efa592 (runs on
+53619b3), which still builds it.
 
 | Level | Revision A | Revision B | Revision A with ECO 1 alone |
 |---|---|---|---|
-| `txu_front` (partition) | `SIGNOFF PASS`, 27 passed, release | `SIGNOFF PASS`, 28 passed (frozen included), release | `SIGNOFF OPEN`, 24 passed, 4 open (testbench rows) |
-| `bayfield_txu` (top) | `SIGNOFF PASS`, 30 passed, release | `SIGNOFF PASS`, 30 passed, release | `SIGNOFF OPEN`, 25 passed, 5 open (testbench rows, and `levels` for its open partition) |
+| `txu_front` (partition) | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (24 passed, 4 open) |
+| `bayfield_txu` (top) | SIGNOFF PASS (30 passed) | not finished in the release run | SIGNOFF OPEN (25 passed, 5 open) |
 
-The scan chains are stitched again after the clock tree, leaf by leaf,
-hold repair may use the HB delay cells, the hold margins are derived per
-level (4 ps in the partition, 3 ps at the top, in place of 10), and the
-data and tag SRAMs are clocked from two and one levels higher in the
-register tree (runs/hold_repair.rst, and the specification's sections on
-clocks and on scan). Release 1.0 against 1.1, revision A, from the
-layouts of d8634b2 and of this release:
+The SRAM macros' Liberty views charge 1.345 pJ on every clock edge, with
+or without an access, and the data macros are accessed in under a quarter
+of the cycles of the workload. Each wrapper now clocks its macro through
+an ICGx4DC gate that opens on the macro's own enable (data) or on the
+issue, replay and fill flip-flops (tag), and is shut in shift. The clock
+stage places each gate beside its macro's clock pin and drives it from
+the register tree at the macro's release 1.1 offset (the specification's
+sections on clocks and on the SRAM clock gates, runs/power_1_2.rst, and
+the plan review's rows R15 to R19). Release 1.1 against 1.2, from the
+release runs of 53619b3 and 65a6a31 (revision B's top in 1.2 from its
+record runs):
 
-| Figure | Partition 1.0 | Partition 1.1 | Top 1.0 | Top 1.1 |
+| Figure | 1.1, A | 1.2, A | 1.1, B | 1.2, B |
 |---|---|---|---|---|
-| Hold buffers (target at most half of 1.0) | 8,786 | 1,866 | 28,569 | 6,457 |
-| Of them on scan links | 6,554 | 297 | 18,499 | 1,373 |
-| Of them on SRAM inputs | 0 | 0 | 5,313 | 1,769 |
-| Standard-cell area, um2 | 9,101 | 8,468 | 16,776 | 14,976 |
-| Power on the workload at TT, mW | 13.4 | 13.0 | 169.7 (19.7 in cells) | 167.9 (18.3 in cells) |
-| Global-route edges over capacity, first / last | 26 / 10 | 39 / 16 | 55 / 48 | 73 / 60 |
-| Setup, SS / TT / FF, ps | +38.4 / +268.3 / +326.4 | +33.1 / +211.5 / +264.2 | +73.7 / +166.5 / +220.3 | +61.6 / +175.9 / +229.2 |
-| Hold, SS / TT / FF, ps | . / . / +7.6 | +24.5 / +12.9 / +7.0 | . / . / +8.4 | +14.7 / +11.3 / +6.0 |
+| Top power on the workload at TT, mW (target at most 150) | 167.9 | 131.9 | 168.2 | 132.4 |
+| Data macros' own Liberty power, mW (target at most half of 1.1) | 45.36 | 12.63 | 45.36 | 12.72 |
+| Of it, their clock pins | 43.04 | 10.30 | 43.04 | 10.40 |
+| Tag macros' own Liberty power, mW | 11.29 | 7.98 | 11.29 | 8.07 |
+| Fixed per-macro figures for the drop, mW | 80.0 | 80.0 | 80.0 | 80.0 |
+| Top's clock network, mW | 4.71 | 4.66 | 4.72 | 4.67 |
+| Top's registers and logic, mW | 13.55 | 13.70 | 13.64 | 13.78 |
+| Partition, mW | 12.96 | 12.96 | 13.15 | 13.15 |
+| Top clock insertion / skew at SS, ps | 434.5 / 42.3 | 414.0 / 56.1 | same | same |
+| Hold buffers, partition / top (targets 2,053 / 7,103) | 1,866 / 6,457 | 1,866 / 4,553 | same | same |
+| Global-route edges over capacity, partition / top, first / last | 39 / 16, 73 / 60 | 39 / 16, 29 / 19 | same | same |
+| Partition setup, SS / TT / FF, ps | +33.1 / +211.5 / +264.2 | +33.1 / +211.5 / +264.2 | +33.2 / +211.6 / +263.4 | +33.2 / +211.6 / +263.4 |
+| Partition hold, SS / TT / FF, ps | +24.5 / +12.9 / +7.0 | +24.5 / +12.9 / +7.0 | same | +24.5 / +12.9 / +7.0 |
+| Top setup, SS / TT / FF, ps | +61.6 / +175.9 / +229.2 | +62.0 / +168.5 / +220.2 | same | +62.0 at SS (record) |
+| Top hold, SS / TT / FF, ps | +14.7 / +11.3 / +6.0 | +18.2 / +14.0 / +5.7 | same | +5.7 worst (record) |
+| Flat timing, setup at SS / hold at FF, ps | +32.1 / +6.0 | +32.1 / +5.7 | +31.3 / +6.0 | not run |
+| Static drop, top, worst net | 1.41% | 1.15% | 1.41% | not run |
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
 
-- Global routing of both levels still ends with edges over capacity (16
-  in the partition, 60 at the top, one or two tracks each), in the
-  merger's compare logic and over the output queue's read multiplexers.
-  Taking out the hold buffers, padding either unit, a density limit over
-  the partition's hot spot and a second full global route each left them.
-  The fewest were 10 and 48 in release 1.0's layouts; in this release's
-  trials the top reached 48 only with the output queue padded, at -7.0 ps
-  of setup (runs/congestion.rst, with the maps). Detailed routing is clean.
+- The release run's own check `floorplan_top` failed: its scan-enable
+  item still asked every `SE` pin, the SRAM gates' too, to hang on
+  `scan_en`, where the gates' test enables are tied low by design. The
+  check is corrected in d6a9312, with a bad copy that it must reject
+  (`tests/floorplan_gate_bad.sh`, now a step of `make signoff`), and the
+  corrected check passed on this run's placed top (14 of 14 items). No
+  release run has yet passed every own check from one commit; the next one
+  carries the corrected check (runs/release_1_2.rst, section 4).
+
+- Global routing still ends with edges over capacity: 16 in the
+  partition, whose layout is unchanged, and 19 at the top (60 in release
+  1.1), one or two tracks each. Copies of the output queue's read select
+  beside each slot took the top from 49 to 26 edges against the SRAM
+  gates alone, and showed that most nets on the remaining edges are the
+  return crossbar's lane words, which feed all 16 slots
+  (runs/congestion.rst, section 6). Detailed routing is clean.
+- The SRAM clocks arrive within 10 ps of release 1.1 at SS for 6 of the
+  20 macros, and up to 32.1 ps earlier for the others. The clock stage
+  chooses each gate's tap by arrival on its estimated wires, and the
+  arrivals move by up to 25 ps by the final stage. Two trials, one that
+  chose the taps again on global routes and one that moved them on the
+  routed and extracted layout (`make tap-eco-trial`), each reached 12 of
+  20 and were not kept: each macro's arrival on extracted wires lies 0.873
+  to 0.964 times its arrival on global routes, and the tree nets within
+  reach of a gate give too coarse a set of arrivals (runs/power_1_2.rst,
+  sections 5 to 7). Setup, hold and the hold buffers are met.
 - ECO 1 alone is signed off whole without the release bars: the
   testbench, which is locked, knows revisions A and B only, and its
   directed run under `+revision=b` also checks ECO 2's age override, so
   that run and the coverage, mutant and gate-level runs that repeat it
   stand open for ECO 1 alone. Every other check passes.
-- The top's `clk` tree is longer than in release 1.0 (mean register
-  latency 405 ps at SS against 353 ps); a shorter tree was not built.
+- The top's mutant 104 survives the locked testbench. It changes the
+  outputs, and the gating bench catches it (`make gating-bad`,
+  runs/testbench.rst, section 9). The two older survivors are still
+  proved equal to the RTL (`tests/formal/mutants.sh`: 37 proofs passed on e7e6589).
 
-The two mutants that survived at the top are now proved equal to the RTL
-at the ports (runs/testbench.rst, section 8), and `make views-bad` runs on
-both revisions' views. The partition's placement by unit is in
-[doc/images/txu_front_units.png](doc/images/txu_front_units.png). The figures below name the commit and the run that
-made them; the runs are recorded in [runs/](runs/README.rst).
+The figures below name the commit and the run that made them; the runs
+are recorded in [runs/](runs/README.rst). Release 1.1's status and figures
+are in runs/release_1_1.rst.
 
 ## Targets and results
 
-Release 1.1 figures come from the release run on commit 53619b3
-(runs/release_1_1.rst) unless the row names another run.
+Release 1.2 figures come from the release run on commit 65a6a31
+(runs/release_1_2.rst) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release 1.1 runs, 53619b3 |
+| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release 1.2 runs, 65a6a31 |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
-| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency`, `make hit-latency-rev-b`, release 1.1 run, 53619b3 |
-| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +33.1 / +211.5 / +264.2 ps at SS / TT / FF (revision B +33.2 / +211.6 / +263.4) | partition release 1.1 runs, 53619b3 |
-| Core clock 1.0 GHz, setup, top | WNS at least 0 | +61.6 / +175.9 / +229.2 ps at SS / TT / FF, both revisions | top release 1.1 runs, 53619b3 |
-| Hold, partition and top | at least 0 | +7.0 ps and +6.0 ps at FF (worst corner), both revisions; flat timing +6.0 ps | same runs, `make flat-timing` |
-| Select loop margin for ECO 2 | 100 ps | +127.0 ps; revision B after ECO 2 +79.2 ps | `make select-loop` on each release 1.1 run, 53619b3 |
-| Static IR drop, partition | 0.5% | 0.082% at 12.96 mW (revision B 13.15 mW) | partition release 1.1 runs `ir`, 53619b3 |
-| Static IR drop, top | 2.5% | 1.41% worst net at 167.9 mW (revision B 168.2 mW) | top release 1.1 runs `ir`, 53619b3 |
-| Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `goals`, 53619b3 |
-| DRC and LVS, both levels | clean | pass, 0 violations | release 1.1 runs, 53619b3 |
-| Gate-level simulation, both levels | every run | every run on both levels | release 1.1 runs `gatesim`, 53619b3 |
-| SLVT share | at most 32% | 3.6% partition (revision B 4.1%), 4.0% top (routed) | `scripts/vt_share.py`, release 1.1 run, 53619b3 |
-| Starting utilization | 44% | 44.0% (49.7% once placed) | `flow/outline.py` and `scripts/check_floorplan.py`, 53619b3 |
-| Scan chains balanced within a clock | 10% | 0.0% (2,020 to 2,021 flip-flops on the 15 `clk` chains) | `scripts/check_floorplan.py`, 53619b3 |
-| Global routing without overflow | none | 16 edges partition, 60 top (open) | flow `5_1_grt`, 53619b3 |
-| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 99.0% top | sign-off `coverage`, release 1.1 runs, 53619b3 |
-| Mutants caught | 26 of 30, 14 of 20 | all drawn partition, 28 of 30 and 20 of 20 top; the two survivors proved equal to the RTL | sign-off `mutants`, 53619b3; `tests/formal/mutants.sh`, 845f556 |
-| Synthesized cells per level | at most 99,000, 1.5 times the `cells` setting of 66,000, as sign-off's `size` check compares | 48,080 partition, 69,059 top | sign-off `size`, 53619b3 |
-| ECO size | at most 1.5% of instances each | ECO 1 0.26%, ECO 2 0.40% | `scripts/eco_count.py`, release 1.1 run, 53619b3 |
-| Hold buffers, at most half of release 1.0 | 4,393 partition, 14,284 top | 1,866 and 6,457 | `make hold-buffers`, release 1.1 run, 53619b3 |
-| Power on the workload, TT | - | 167.9 mW, 149.6 mW of it in the SRAMs and the partition | top sign-off `power`, 53619b3 |
+| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency`, `make hit-latency-rev-b`, release 1.2 run, 65a6a31 |
+| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +33.1 / +211.5 / +264.2 ps at SS / TT / FF (revision B +33.2 / +211.6 / +263.4) | partition release 1.2 runs, 65a6a31 |
+| Core clock 1.0 GHz, setup, top | WNS at least 0 | +62.0 / +168.5 / +220.2 ps at SS / TT / FF (revision A, and A with ECO 1); revision B +62.0 ps at SS by its record, its release run unfinished | top release 1.2 runs, 65a6a31 |
+| Hold, partition and top | at least 0 | +7.0 ps partition and +5.7 ps top at FF (worst corner); flat timing +5.7 ps (revision A); revision B top +5.7 ps by its record | same runs, `make flat-timing` |
+| Select loop margin for ECO 2 | 100 ps | +127.0 ps; revision B after ECO 2 +79.2 ps | `make select-loop` on each release 1.2 partition run, 65a6a31 |
+| Static IR drop, partition | 0.5% | 0.082% at 12.96 mW (revision B 13.15 mW) | partition release 1.2 runs `ir`, 65a6a31 |
+| Static IR drop, top | 2.5% | 1.15% worst net (VSS; VDD 1.07%) at 131.9 mW, revision A | top release 1.2 runs `ir`, 65a6a31 |
+| Top power on the workload, TT | at most 150 mW, both revisions | 131.9 mW revision A; 132.4 mW revision B (record run, bb19c48) | top sign-off `power`, 65a6a31; groups by `make power-groups` (runs/power_1_2.rst) |
+| Data macros' own Liberty power | at most half of release 1.1's 45.36 mW | 12.63 mW (27.8%), revision B 12.72 mW (28.0%) | `make power-groups` on the release 1.2 top runs, 65a6a31 |
+| SRAM gate enables timed, both modes | clock-gating setup at SS and hold at FF at least 0, no exception | `func`: data +122.4 / +173.8 ps, tag +229.3 / +114.6 ps; `shift`: enables held low, no path | `make gate-timing`, release 1.2 run, 65a6a31 |
+| SRAM clock arrival against release 1.1 | within 10 ps at SS | 6 of 20 (open): -32.1 to +8.1 ps at SS, -21.6 to +11.2 ps at FF | `make clock-report`, release 1.2 run, 65a6a31 |
+| Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `placement`, 65a6a31 |
+| DRC and LVS, both levels | clean | pass at both levels, 0 violations (top: the deck on 156 of 780 windows, as the command samples them; no LVS deck for asap7, the metal traced to the cells' pins) | release 1.2 runs, 65a6a31 |
+| Gate-level simulation, both levels | every run | every run on both levels (revision A; partition of revision B) | release 1.2 runs `gatesim`, 65a6a31 |
+| SLVT share | at most 32% | 3.6% partition (revision B 4.1%), 3.2% top (routed) | `scripts/vt_share.py`, release 1.2 run, 65a6a31 |
+| Starting utilization | 44% | 44.0% | `flow/outline.py` and `scripts/check_floorplan.py`, 65a6a31 |
+| Scan chains balanced within a clock | 10% | 0.0% (2,037 to 2,038 flip-flops on the 15 `clk` chains) | `scripts/check_floorplan.py`, 65a6a31 |
+| Scan flush, all 16 chains | every chain | 16 of 16 at the top and 8 of 8 in the partition, both revisions | `make scan-top`, `make scan-front`, release 1.2 run, 65a6a31 |
+| Global routing without overflow | none | 16 edges partition, 19 top (open; 60 in release 1.1) | flow `5_1_grt`, 65a6a31 |
+| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.5% top | sign-off `coverage`, release 1.2 runs, 65a6a31 |
+| Mutants caught | 26 of 30, 14 of 20 | all drawn partition, 28 of 30 and 19 of 20 top (one more proved equivalent by the command); survivors 17 and 22 proved equal to the RTL, and 104 caught by the gating bench | sign-off `mutants`, 65a6a31; `make gating-bad`; `tests/formal/mutants.sh`, 37 proofs passed on e7e6589 (7.5 minutes) |
+| Synthesized cells per level | at most 99,000, 1.5 times the `cells` setting of 66,000, as sign-off's `size` check compares | 48,080 partition, 70,592 top | sign-off `size`, 65a6a31 |
+| ECO size | at most 1.5% of instances each | ECO 1 0.26%, ECO 2 0.40% | `scripts/eco_count.py`, release 1.2 run, 65a6a31 |
+| Hold buffers, at most release 1.1's plus 10% | 2,053 partition, 7,103 top | 1,866 and 4,553 | `make hold-buffers`, release 1.2 run, 65a6a31 |
 
 ## Building
 
@@ -123,7 +165,12 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make hit-latency-rev-b` | the hit-latency check on revision B's RTL and netlists |
 | `make abstract-front-rev-a1`, `make final-top-rev-a1` | the partition views with ECO 1 alone, and revision A's routed top with that partition in `build/bayfield_txu_rev_a1/` |
 | `make hold-buffers`, `make clock-report` | hold buffers of both routed levels by the endpoint they serve, and the clock trees' insertion and skew by corner |
-| `tests/formal/mutants.sh` | the formal proofs of the top's two surviving mutants (outside CI, about 5 minutes) |
+| `make gating`, `make gating-bad` | the directed SRAM gating bench (plan review rows R15 and R16) on the RTL, and its run on damaged copies of the RTL |
+| `make gate-assert`, `make gate-assert-bad` | the wrappers' gate assertion in an RTL run, and its failure with a gate enable forced low on a copy of the RTL |
+| `make sram-gates`, `make sram-gates-bad` | each macro clock pin of the routed top driven by a clock gate of its own, fed from the clock tree, with a logic enable and its test enable tied low, and the check's failure on a copy of the layout with a bypassed gate |
+| `make gate-timing` | the gate enables' clock-gating setup and hold in both modes at SS and FF on the routed top |
+| `make power-groups` | the top's sign-off power split into SRAM, clock, register, logic and partition groups, with each macro's access rate |
+| `tests/formal/mutants.sh` | the formal proofs of the top's two surviving mutants (outside CI, about 7 minutes) |
 | `make views REVISION=b` | revision B's hand-off views |
 
 `build/` holds every result and is not committed.
