@@ -154,7 +154,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make place-top`, `make final-top` | the top through placement and to GDS |
 | `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
 | `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
-| `make signoff`, `make signoff RELEASE=1` | both revisions and ECO 1 alone from a clean checkout to GDS, the sign-off command on each of the six configurations (the four of the release with its release bars) and the own checks of both revisions (outside CI; 191 minutes from an empty `build/` in the release 1.1 run, on 15 cores) |
+| `make signoff`, `make signoff RELEASE=1` | both revisions and ECO 1 alone from a clean checkout to GDS, the sign-off command on each of the six configurations (the four of the release with its release bars) and the own checks of both revisions (outside CI; 191 minutes from an empty `build/` in the release 1.1 run, on 15 cores; the release 1.2 run had not ended after 292 minutes, with revision B's top still to finish) |
 | `make images` | layout, placement and congestion pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
 | `make rev-b`, `make rev-a1` | revision B (or A with ECO 1 alone) in `build/rev_b/rtl`, from `rtl/` and the patches in `eco/` |
