@@ -7,8 +7,8 @@
 #
 # The sign-off command runs the partitions first, since each top's levels
 # check reads its partition's run. The own checks that
-# read only the layouts run beside the partitions' sign-off, and those that
-# read a sign-off run's exports follow it.
+# read only the layouts run beside the sign-off runs, and those that read a
+# sign-off run's exports follow it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -117,8 +117,9 @@ signoff_step txu_front_rev_b "$RELEASE" $((JOBS / 3 + 1)) &
 wait $partitions $!
 run_step select_loop_a make select-loop
 run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
-wait $checks
 
+# The own checks on the layouts (the hit-latency bench alone takes near an
+# hour) go on beside the tops' sign-off: none of them feeds a top's run.
 signoff_step bayfield_txu
 revision_a_checks() {
   run_step power_groups_a make power-groups
@@ -139,6 +140,7 @@ run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
 run_step views_b make views REVISION=b
 run_step views_bad_b make views-bad REVISION=b
+wait $checks
 
 passed=$(grep -c '^PASS' "$OUT/summary.txt")
 failed=$(grep -c '^FAIL' "$OUT/summary.txt")
