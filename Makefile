@@ -11,6 +11,7 @@ SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -ec
 
 include tools/tools.mk
+include flow/sram_delay.mk
 
 export PROJECT BUILD FLOW_HOME NUM_CORES
 
@@ -228,7 +229,8 @@ TOP_FINAL := $(BUILD)/bayfield_txu/final
 TOP_CTS_SCRIPTS   := flow/bayfield_txu/cts.mk flow/top_pre_cts.tcl flow/top_post_cts.tcl \
                      flow/top_clocks.tcl flow/slack.tcl tools/hooks/top_cts.tcl tools/hooks/top_tree.tcl \
                      flow/scan_restitch.tcl flow/hold_cells.tcl
-TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/pre_grt.tcl flow/top_post_grt.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_CTS_SCRIPTS) flow/bayfield_txu/route.mk flow/pre_grt.tcl flow/top_post_grt.tcl \
+                     flow/sram_delay.tcl flow/sram_delay.mk
 TOP_FINAL_SCRIPTS := $(TOP_ROUTE_SCRIPTS) flow/top_post_final.tcl flow/top_bumps.tcl
 
 $(eval $(call stamp,$(TOP_STAMP)/cts.sha,,$(TOP)/3_place.odb constraints/bayfield_txu.sdc $(TOP_CTS_SCRIPTS)))
@@ -243,8 +245,17 @@ $(TOP)/4_cts.odb: $(TOP_STAMP)/cts.sha $(TOP)/3_place.odb
 $(TOP)/5_1_grt.odb: $(TOP_STAMP)/grt.sha $(TOP)/4_cts.odb
 	$(call flow,bayfield_txu,route) do-5_1_grt
 
+# Between detailed routing and fill, each SRAM gate whose macro is clocked
+# early against release 1.1 gets a delay buffer on the extracted wires.
 $(TOP)/5_route.odb: $(TOP_STAMP)/route.sha $(TOP)/5_1_grt.odb
-	$(call flow,bayfield_txu,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow,bayfield_txu,route) do-5_2_route
+	mkdir -p $(BUILD)/bayfield_txu/sram_delay
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/sram_delay.tcl CORNERS=slow \
+	  RUN_LOG_NAME_STEM=5_2_sram_delay TAP_DB=$(TOP)/5_2_route.odb TAP_SDC=$(TOP)/5_1_grt.sdc \
+	  TAP_OUT=$(BUILD)/bayfield_txu/sram_delay TAP_WRITE=$(TOP)/5_2_route.odb $(SRAM_DELAY_SETTINGS) \
+	  > $(BUILD)/bayfield_txu/sram_delay/sram_delay.log
+	grep 'within 10 ps' $(BUILD)/bayfield_txu/sram_delay/sram_delay.log
+	$(call flow,bayfield_txu,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds &: $(TOP_STAMP)/final.sha $(TOP)/5_route.odb $(FRONT_FINAL)/final.gds
 	$(call flow,bayfield_txu,route) do-finish do-gds
@@ -295,25 +306,31 @@ clock-report:
 # moved on extracted wires towards each macro's release 1.1 arrival at SS
 # (make clock-report on that release's layout), in a copy of the database
 TAP_DIR ?= $(BUILD)/tap_eco
-TAP_TARGETS := \
-  u_banks.g_bank[0].u_bank.u_macro 386.1  u_banks.g_bank[1].u_bank.u_macro 387.0 \
-  u_banks.g_bank[2].u_bank.u_macro 395.1  u_banks.g_bank[3].u_bank.u_macro 394.6 \
-  u_banks.g_bank[4].u_bank.u_macro 389.5  u_banks.g_bank[5].u_bank.u_macro 388.3 \
-  u_banks.g_bank[6].u_bank.u_macro 383.7  u_banks.g_bank[7].u_bank.u_macro 376.0 \
-  u_banks.g_bank[8].u_bank.u_macro 384.8  u_banks.g_bank[9].u_bank.u_macro 386.4 \
-  u_banks.g_bank[10].u_bank.u_macro 393.1 u_banks.g_bank[11].u_bank.u_macro 393.4 \
-  u_banks.g_bank[12].u_bank.u_macro 379.5 u_banks.g_bank[13].u_bank.u_macro 382.2 \
-  u_banks.g_bank[14].u_bank.u_macro 375.8 u_banks.g_bank[15].u_bank.u_macro 375.6 \
-  u_tags.g_copy[0].g_pair[0].u_macro.u_macro 434.1 u_tags.g_copy[0].g_pair[1].u_macro.u_macro 435.1 \
-  u_tags.g_copy[1].g_pair[0].u_macro.u_macro 430.1 u_tags.g_copy[1].g_pair[1].u_macro.u_macro 428.5
-
 .PHONY: tap-eco-trial
 tap-eco-trial:
 	mkdir -p $(TAP_DIR)
 	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/tap_eco.tcl CORNERS=slow \
 	  RUN_LOG_NAME_STEM=tap_eco TAP_DB=$(TOP)/6_final.odb TAP_SDC=$(TOP)/6_final.sdc TAP_OUT=$(TAP_DIR) \
-	  TAP_ITER=5 TAP_TOL=6 TAP_RADIUS=60 TAP_TARGETS='$(TAP_TARGETS)' > $(TAP_DIR)/tap_eco.log
+	  TAP_ITER=5 TAP_TOL=6 TAP_RADIUS=60 TAP_TARGETS='$(SRAM_DELAY_TARGETS)' > $(TAP_DIR)/tap_eco.log
 	grep 'within 10 ps' $(TAP_DIR)/tap_eco.log
+
+# Trial, not in the release flow: a delay buffer in front of each early
+# SRAM gate's clock pin of the routed top, towards the same arrivals, in a
+# copy of the database; the arrivals and slack at FF before and after
+DELAY_DIR   ?= $(BUILD)/delay_eco
+.PHONY: delay-eco-trial
+delay-eco-trial:
+	mkdir -p $(DELAY_DIR)/start
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/delay_eco_fast.tcl CORNERS=fast \
+	  RUN_LOG_NAME_STEM=delay_eco_fast_start TAP_DB=$(TOP)/6_final.odb TAP_SDC=$(TOP)/6_final.sdc \
+	  TAP_SPEF=$(TOP)/6_final.spef TAP_OUT=$(DELAY_DIR)/start > $(DELAY_DIR)/start/delay_eco_fast.log
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/sram_delay.tcl CORNERS=slow \
+	  RUN_LOG_NAME_STEM=delay_eco TAP_DB=$(TOP)/6_final.odb TAP_SDC=$(TOP)/6_final.sdc TAP_OUT=$(DELAY_DIR) \
+	  TAP_WRITE=$(DELAY_DIR)/delay.odb $(SRAM_DELAY_SETTINGS) > $(DELAY_DIR)/delay_eco.log
+	$(call flow,bayfield_txu,route) run RUN_SCRIPT=$(PROJECT)/flow/delay_eco_fast.tcl CORNERS=fast \
+	  RUN_LOG_NAME_STEM=delay_eco_fast TAP_DB=$(DELAY_DIR)/delay.odb TAP_SDC=$(TOP)/6_final.sdc \
+	  TAP_SPEF=$(DELAY_DIR)/tap.spef TAP_OUT=$(DELAY_DIR) > $(DELAY_DIR)/delay_eco_fast.log
+	grep 'within 10 ps\|worst' $(DELAY_DIR)/start/delay_eco_fast.log $(DELAY_DIR)/delay_eco.log $(DELAY_DIR)/delay_eco_fast.log
 
 # The top's sign-off power by group: SRAM clock pins, other pins, leakage
 # and fixed figures, the clock network, registers, logic and the partition,
