@@ -233,6 +233,7 @@ data macros' own Liberty power, against release 1.1    at most 50%      27.8% (A
 top power on the workload at TT, revision A            at most 150 mW   131.9 mW
 top power on the workload at TT, revision B            at most 150 mW   132.4 mW
 SRAM clock arrival against release 1.1 at SS           within 10 ps     6 of 20; -32.1 to +8.1 ps
+SRAM clock arrival, with the delay step (section 8)    within 10 ps     20 of 20; -5.3 to +8.1 ps
 hold buffers, partition                                at most 2,053    1,866
 hold buffers, top                                      at most 7,103    4,553
 global-route edges over capacity, partition / top      16 / 60          16 / 19
@@ -241,14 +242,17 @@ global-route edges over capacity, partition / top      16 / 60          16 / 19
 5. Not met or not checked
 =========================
 
-* The SRAM clock arrival stays within 10 ps of release 1.1 for 6 of the 20
-  macros. The choice of tap works on the clock stage's estimated wires, on
-  which 16 of the 20 came within 12.2 ps of their target, and the arrivals
-  moved by up to 25 ps by the final stage, with the taps' levels some 40
-  ps apart. The timing that the offset was meant to hold is met with
-  margin at every corner. Three ways of choosing the taps were run in the
-  layout flow, and a fourth moved them on the routed layout; the last two
-  are trials, given in sections 6 and 7, and are not in the release.
+* In the release run's layout the SRAM clock arrival stays within 10 ps
+  of release 1.1 for 6 of the 20 macros. The choice of tap works on the
+  clock stage's estimated wires, on which 16 of the 20 came within 12.2 ps
+  of their target, and the arrivals moved by up to 25 ps by the final
+  stage, with the taps' levels some 40 ps apart. The timing that the
+  offset was meant to hold is met with margin at every corner. Two trials
+  that chose the taps again (sections 6 and 7) reached 12 of 20. The delay
+  step of section 8, in the top's route stage since commit 4598ae7, brings
+  all 20 within 10 ps on the flow's own timing; the sign-off command has
+  not yet judged a layout with it, and the release run was of the layout
+  without it.
 * The figures of the macros are what their Liberty views state. The
   views are typical only, so these figures are estimates.
 * The activity comes from a simulation without cell delays, so glitch
@@ -301,7 +305,8 @@ before detailed routing therefore lands up to about 20 ps from its aim,
 whichever stage chooses it. Holding every macro within 10 ps would take
 the gates moved on the routed and extracted layout, with the 20 gate nets
 and the tree nets they join routed again and hold repaired after, as an
-ECO stage of the top; that stage was not written.
+ECO stage of the top; section 7 gives a trial that moved the taps so, and
+section 8 the delay step that the route stage now runs.
 
 7. Trial: taps moved on the routed layout
 =========================================
@@ -333,6 +338,83 @@ The nets within reach of each macro give too coarse a set of arrivals:
 routing a tree net again with a gate added moves its own arrival, and the
 predictions from its nearest sink missed by up to 30 ps in that form. A finer step
 would need a delay cell between the tap and each early gate, placed and
-legalized in the routed layout with the hold repair after it; that was
-not written. The release keeps its taps.
+legalized in the routed layout; section 8 gives it.
+
+8. Delay buffers on the routed layout
+=====================================
+
+``flow/sram_delay.tcl`` leaves every tap where the clock stage put it and
+puts a buffer in front of each gate whose macro is clocked more than 6 ps
+early against its release 1.1 arrival at SS (``flow/sram_delay.mk``). On
+the routed and extracted layout it inserts the buffer beside the gate,
+tries each of eight buffer cells (BUFx2, x3, x4 and x6f, each in LVT and
+SLVT) and keeps the one whose arrival at the macro, timed with the new
+nets not yet routed, comes closest; the new cells are legalized in the
+rows, the nets whose pins or cells moved are routed again in detail, and
+the layout is extracted again. A gate still early by more than 6 ps gets
+one more buffer in the next pass, and a buffer that made its macro late
+by more than 6 ps would take the cell that comes closest; three passes at
+most. The gate-to-macro net is not touched.
+
+It was first run as a trial (``make delay-eco-trial``, 2 threads, 5
+minutes) on a copy of the routed top of release 1.2's layout, and then
+put into the top's route stage, between detailed routing and fill, in
+commit 4598ae7; the stage, laid out from that commit on this machine with
+4 threads, gave the same buffers and, to 0.1 ps, the same arrivals. The
+first pass added 14 buffers, and the second 3 more on the 3 macros that
+stayed early; no cell but the new ones and one neighbour moved, and
+detailed routing ended without violations after each pass. The arrivals
+are given in the following table, in ps, from the trial's own timing at
+SS and from a session that loaded FF alone (``flow/delay_eco_fast.tcl``);
+``make clock-report`` on the stage's final layout gave the same figures.
+
+==============================================  ========  ========  ======  ========  ========  ======  ==========================
+Macro                                           SS, 1.1   SS, ECO   Offset  FF, 1.1   FF, ECO   Offset  Buffers added
+==============================================  ========  ========  ======  ========  ========  ======  ==========================
+``u_banks.g_bank[0]``                           386.1     384.5     -1.6    226.8     219.2     -7.6    BUFx3 LVT
+``u_banks.g_bank[1]``                           387.0     383.2     -3.8    227.5     223.2     -4.3    BUFx6f SLVT
+``u_banks.g_bank[2]``                           395.1     399.1     +4.0    225.6     226.6     +1.0    BUFx2 LVT
+``u_banks.g_bank[3]``                           394.6     402.7     +8.1    225.1     231.2     +6.1    .
+``u_banks.g_bank[4]``                           389.5     387.6     -1.9    230.2     218.1     -12.1   BUFx3 SLVT
+``u_banks.g_bank[5]``                           388.3     387.8     -0.5    229.2     218.3     -10.9   BUFx3 SLVT
+``u_banks.g_bank[6]``                           383.7     379.1     -4.6    225.2     213.7     -11.5   BUFx3 SLVT
+``u_banks.g_bank[7]``                           376.0     379.2     +3.2    211.9     213.8     +1.9    BUFx3 SLVT
+``u_banks.g_bank[8]``                           384.8     388.5     +3.7    213.7     219.4     +5.7    BUFx2 LVT
+``u_banks.g_bank[9]``                           386.4     387.6     +1.2    215.3     223.0     +7.7    BUFx6f LVT
+``u_banks.g_bank[10]``                          393.1     396.2     +3.1    223.4     227.8     +4.4    BUFx6f LVT, BUFx6f SLVT
+``u_banks.g_bank[11]``                          393.4     390.2     -3.2    223.7     224.1     +0.4    BUFx2 SLVT
+``u_banks.g_bank[12]``                          379.5     380.6     +1.1    215.7     218.0     +2.3    .
+``u_banks.g_bank[13]``                          382.2     384.0     +1.8    212.7     221.4     +8.7    .
+``u_banks.g_bank[14]``                          375.8     379.5     +3.7    214.4     217.7     +3.3    .
+``u_banks.g_bank[15]``                          375.6     378.0     +2.4    214.1     215.9     +1.8    .
+``u_tags.g_copy[0].g_pair[0]``                  434.1     428.8     -5.3    240.7     247.1     +6.4    .
+``u_tags.g_copy[0].g_pair[1]``                  435.1     436.8     +1.7    241.7     248.3     +6.6    BUFx3 LVT, BUFx3 SLVT
+``u_tags.g_copy[1].g_pair[0]``                  430.1     430.9     +0.8    252.9     245.0     -7.9    BUFx3 LVT, BUFx6f SLVT
+``u_tags.g_copy[1].g_pair[1]``                  428.5     432.7     +4.2    253.4     246.1     -7.3    BUFx4 LVT
+==============================================  ========  ========  ======  ========  ========  ======  ==========================
+
+All 20 macros lie within 10 ps of release 1.1 at SS (-5.3 to +8.1 ps,
+against -32.1 to +8.1 before). At FF the offsets lie between -12.1 and
++8.7 ps (-21.6 to +11.2 before): the buffers' delay scales less from SS to
+FF than the wire and gate delay that they stand in for. The flow's own
+timing on the extracted wires is given in the following table.
+
+==========================================  ===============  ===============
+Figure                                      Before           After
+==========================================  ===============  ===============
+SRAM clocks within 10 ps of 1.1 at SS       6 of 20          20 of 20
+worst offset at SS, ps                      32.1             8.1
+setup at SS, worst, ps                      +51.6            +42.2
+hold at SS, worst, ps                       +20.8            +20.8
+setup / hold at FF, worst, ps               +219.1 / +6.3    +218.9 / +6.3
+mean register latency of ``clk`` at SS, ps  398.8            396.8
+hold buffers at the top                     4,553            4,553
+SLVT share at the top                       3.2%             3.2%
+==========================================  ===============  ===============
+
+The later clock on the early macros costs setup on the paths out of
+them (worst +42.2 ps at SS in the flow's timing) and leaves hold where it
+was. The figures of this section are the flow's own; the sign-off
+command has not yet run on a layout with the buffers, and release 1.2's
+run on baa733e (runs/release_1_2.rst) is of the layout without them.
 
