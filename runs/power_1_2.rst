@@ -412,9 +412,25 @@ hold buffers at the top                     4,553            4,553
 SLVT share at the top                       3.2%             3.2%
 ==========================================  ===============  ===============
 
-The later clock on the early macros costs setup on the paths out of
-them (worst +42.2 ps at SS in the flow's timing) and leaves hold where it
-was. The figures of this section are the flow's own; the sign-off
-command has not yet run on a layout with the buffers, and release 1.2's
-run on baa733e (runs/release_1_2.rst) is of the layout without them.
+The later clock on the early macros costs setup at SS and leaves hold
+where it was. The sign-off command's timing and electrical checks alone
+(``signoff run signoff/bayfield_txu.toml --only slack,electrical -j 3``,
+22 minutes, beside the release run) passed on the stage's layout of
+revision A's top, with the figures of the following table in ps, against
+the release run's whole sign-off of the layout without the buffers.
+
+==========================  ==========================  ==========================
+Figure                      Release 1.2 run (baa733e)   With the delay step
+==========================  ==========================  ==========================
+setup, SS / TT / FF         +62.0 / +168.5 / +220.2     +50.8 / +162.2 / +219.4
+hold, SS / TT / FF          +18.2 / +14.0 / +5.7        +18.2 / +14.0 / +5.7
+shift setup, SS             +5,503.6                    +5,502.8
+==========================  ==========================  ==========================
+
+The setup figure moves by 11.2 ps, inside the 20 ps that the ``record``
+check allows a slack against runs/signoff.csv. The other checks of the
+sign-off command have not run on a layout with the buffers: release 1.2's
+run on baa733e (runs/release_1_2.rst) is of the layout without them. The
+project's scan flush (16 of 16 chains) and reset-x checks passed on the
+stage's netlists, and ``make sram-gates`` on its DEF.
 
