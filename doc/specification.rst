@@ -517,7 +517,14 @@ what the input paths give. The arrival of each macro's clock at SS is set
 against the mean register latency of ``clk``, at the offsets that release
 1.1's layout had on average, given in the following table. The clock stage
 tries each gate on the tree nets up to four levels above its leaf and
-keeps the one that comes closest on its estimated wires.
+keeps the one that comes closest on its estimated wires. Since the
+arrivals on extracted wires differ from those estimates by up to about
+20 ps, the route stage then times the routed and extracted top at SS and
+puts a buffer in front of each gate whose macro is clocked more than 6 ps
+before its own release 1.1 arrival: one of BUFx2, x3, x4 or x6f, in LVT
+or SLVT, whichever brings the arrival closest, beside the gate, with a
+second one where the first falls short, before fill. The tap and the
+gate-to-macro net stay as they are.
 
 ==================  ===========================  =====================
 Macros              Offset from mean latency     Release 1.1 range
