@@ -132,11 +132,9 @@ ECO    Change                                 Added    Removed  Share      New f
 Pins, the outline and the clock tree are unchanged by both, and each
 routed netlist is proved equal to its patched RTL. The select loop keeps
 +79.2 ps at SS after ECO 2 with the sign-off's parasitics (+127.0 ps in
-revision A). Revision A ends ``SIGNOFF PASS`` at both levels with the
-release bars, and so does revision B's partition; revision B's top has
-the same layout, and its record runs give the same setup and hold as
-revision A's top (+62.0 ps at SS, +5.7 ps at FF), but its release run
-has not yet ended. Scan chain 2 of the partition grows by ECO 2's three
+revision A). Both revisions end ``SIGNOFF PASS`` at both levels with the
+release bars in the release 1.2 run (commit baa733e); revision B's top
+has revision A's layout and gives the same setup and hold as revision A's top (+62.0 ps at SS, +5.7 ps at FF). Scan chain 2 of the partition grows by ECO 2's three
 flip-flops, to 1,371. These figures are release 1.2's.
 
 7. Open items
@@ -148,9 +146,12 @@ figure and cause. At release 1.2 that is:
 * the global-route overflow left in the layouts, which revision B's top
   shares: 16 edges in the partition and 19 at the top, one or two tracks
   each, with detailed routing clean and no sign-off check failing;
-* the SRAM clock arrival: 6 of the 20 macros are clocked within 10 ps of
-  release 1.1 at SS, the others up to 32.1 ps earlier, with timing met at
-  every corner.
+* the SRAM clock arrival: in the release 1.2 layout 6 of the 20 macros
+  are clocked within 10 ps of release 1.1 at SS, the others up to 32.1 ps
+  earlier, with timing met at every corner. The top's route stage puts a
+  delay buffer in front of each early gate since commit 4598ae7, which
+  brings all 20 within 10 ps; a layout with it has passed sign-off's
+  timing and electrical checks but not yet a release run.
 
 The SS, TT and FF parasitics of the views are one file, since the
 sign-off extraction has one process corner.

@@ -59,12 +59,13 @@ release 1.1, A1    53619b3     top        sign-off      +61.6     0       +6.0  
 release 1.1, B     53619b3     top        sign-off      +61.6     0       +6.0   60        0     14,976  ``release_1_1.rst``
 tap trial, routes  7aaf8fc     top        final         +64.3     0       +18.8  25        -     14,920  ``power_1_2.rst``
 tap trial, ECO     e7e6589     top        ECO           +36.8     0       +15.2  -         -     -       ``power_1_2.rst``
-release 1.2, A     65a6a31     txu_front  sign-off      +33.1     0       +7.0   16        0     8,468   ``release_1_2.rst``
-release 1.2, A1    65a6a31     txu_front  sign-off      +33.2     0       +7.0   16        0     8,478   ``release_1_2.rst``
-release 1.2, B     65a6a31     txu_front  sign-off      +33.2     0       +7.0   16        0     8,498   ``release_1_2.rst``
-release 1.2, A     65a6a31     top        sign-off      +62.0     0       +5.7   19        0     14,845  ``release_1_2.rst``
-release 1.2, A1    65a6a31     top        sign-off      +62.0     0       +5.7   19        0     14,845  ``release_1_2.rst``
-release 1.2, B     bb19c48     top        record        +62.0     -       +5.7   19        -     14,845  ``release_1_2.rst``
+release 1.2, A     baa733e     txu_front  sign-off      +33.1     0       +7.0   16        0     8,468   ``release_1_2.rst``
+release 1.2, A1    baa733e     txu_front  sign-off      +33.2     0       +7.0   16        0     8,478   ``release_1_2.rst``
+release 1.2, B     baa733e     txu_front  sign-off      +33.2     0       +7.0   16        0     8,498   ``release_1_2.rst``
+release 1.2, A     baa733e     top        sign-off      +62.0     0       +5.7   19        0     14,845  ``release_1_2.rst``
+release 1.2, A1    baa733e     top        sign-off      +62.0     0       +5.7   19        0     14,845  ``release_1_2.rst``
+release 1.2, B     baa733e     top        sign-off      +62.0     0       +5.7   19        0     14,845  ``release_1_2.rst``
+SRAM delay step    4598ae7     top        timing        +50.8     0       +5.7   19        -     -       ``power_1_2.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

@@ -111,11 +111,11 @@ the tag macros, ``SRAM_CLOCK_OFFSET``).
 3. Results
 ==========
 
-The figures below come from the release 1.2 run on commit 65a6a31
-(layouts built with 8 threads), its sign-off runs and its steps, except
-revision B's top, whose release run did not finish: its figures come
-from the partial sign-off runs on the same layout that wrote its record
-in runs/signoff.csv (commit bb19c48). On the workload the data gates
+The figures below come from the release 1.2 run on commit baa733e
+(layouts built with 8 threads), its sign-off runs and its steps; its
+layouts are those of the stopped run of 65a6a31, which gave the same
+figures, and revision B's top gave in it the figures that its record
+runs had given. On the workload the data gates
 opened on exactly the cycles in which their macro was enabled (0.4515 to 0.4970 edges a cycle, twice the access
 rate), and so did the tag gates (1.1937 to 1.5952 edges a cycle). The tag
 gates' superset of the enable, which also opens for a lookup whose lanes
@@ -224,7 +224,7 @@ gate.
 ==========
 
 The targets of the change are given in the following table with the
-figures of the release 1.2 run (revision B's top from its record runs).
+figures of the release 1.2 run on baa733e.
 
 =====================================================  ===============  ==============================
 Target                                                 Limit            Release 1.2

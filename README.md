@@ -12,24 +12,22 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ## Status: release 1.2
 
-**Release 1.2** is revisions A and B again, from commit 65a6a31, with a
+**Release 1.2** is revisions A and B again, from commit baa733e, with a
 clock gate in front of each of the 20 SRAM macros and the output queue
-read through a copy of its head in each slot. It is not yet signed off as
-a release: `make signoff RELEASE=1` from an empty `build/` folder ran for
-292 minutes and was stopped while revision B's top was being signed
-off, so that configuration, and revision B's flat timing, power groups
-and views, did not finish in that run. The other five configurations
-finished, those of the release with `SIGNOFF PASS` under `--release`, and
-one own check, the floorplan check, failed on a fault of its own (below,
-and runs/release_1_2.rst). Revision B's top figures below come from the
-partial runs with `--record` on the same layout that wrote
-runs/signoff.csv (commit bb19c48). Release 1.1 is commit 3efa592 (runs on
-53619b3), which still builds it.
+read through a copy of its head in each slot. It is signed off: `make
+signoff RELEASE=1` from an empty `build/` folder passed every one of its
+45 steps in 322 minutes, and the four configurations of the
+release end `SIGNOFF PASS` under `--release` (runs/release_1_2.rst).
+Release 1.1 is commit 3efa592 (runs on 53619b3), which still builds it.
+Commits after baa733e add a delay buffer in front of each early SRAM
+gate to the top's route stage (4598ae7), which brings every SRAM clock
+within 10 ps of release 1.1; no release run has yet been made of a layout
+with it (below).
 
 | Level | Revision A | Revision B | Revision A with ECO 1 alone |
 |---|---|---|---|
 | `txu_front` (partition) | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (24 passed, 4 open) |
-| `bayfield_txu` (top) | SIGNOFF PASS (30 passed) | not finished in the release run | SIGNOFF OPEN (25 passed, 5 open) |
+| `bayfield_txu` (top) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) | SIGNOFF OPEN (25 passed, 5 open) |
 
 The SRAM macros' Liberty views charge 1.345 pJ on every clock edge, with
 or without an access, and the data macros are accessed in under a quarter
@@ -40,8 +38,7 @@ stage places each gate beside its macro's clock pin and drives it from
 the register tree at the macro's release 1.1 offset (the specification's
 sections on clocks and on the SRAM clock gates, runs/power_1_2.rst, and
 the plan review's rows R15 to R19). Release 1.1 against 1.2, from the
-release runs of 53619b3 and 65a6a31 (revision B's top in 1.2 from its
-record runs):
+release runs of 53619b3 and baa733e:
 
 | Figure | 1.1, A | 1.2, A | 1.1, B | 1.2, B |
 |---|---|---|---|---|
@@ -58,21 +55,12 @@ record runs):
 | Global-route edges over capacity, partition / top, first / last | 39 / 16, 73 / 60 | 39 / 16, 29 / 19 | same | same |
 | Partition setup, SS / TT / FF, ps | +33.1 / +211.5 / +264.2 | +33.1 / +211.5 / +264.2 | +33.2 / +211.6 / +263.4 | +33.2 / +211.6 / +263.4 |
 | Partition hold, SS / TT / FF, ps | +24.5 / +12.9 / +7.0 | +24.5 / +12.9 / +7.0 | same | +24.5 / +12.9 / +7.0 |
-| Top setup, SS / TT / FF, ps | +61.6 / +175.9 / +229.2 | +62.0 / +168.5 / +220.2 | same | +62.0 at SS (record) |
-| Top hold, SS / TT / FF, ps | +14.7 / +11.3 / +6.0 | +18.2 / +14.0 / +5.7 | same | +5.7 worst (record) |
-| Flat timing, setup at SS / hold at FF, ps | +32.1 / +6.0 | +32.1 / +5.7 | +31.3 / +6.0 | not run |
-| Static drop, top, worst net | 1.41% | 1.15% | 1.41% | not run |
+| Top setup, SS / TT / FF, ps | +61.6 / +175.9 / +229.2 | +62.0 / +168.5 / +220.2 | same | +62.0 / +168.5 / +220.2 |
+| Top hold, SS / TT / FF, ps | +14.7 / +11.3 / +6.0 | +18.2 / +14.0 / +5.7 | same | +18.2 / +14.0 / +5.7 |
+| Flat timing, setup at SS / hold at FF, ps | +32.1 / +6.0 | +32.1 / +5.7 | +31.3 / +6.0 | +31.3 / +5.7 |
+| Static drop, top, worst net | 1.41% | 1.15% | 1.41% | 1.15% |
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
-
-- The release run's own check `floorplan_top` failed: its scan-enable
-  item still asked every `SE` pin, the SRAM gates' too, to hang on
-  `scan_en`, where the gates' test enables are tied low by design. The
-  check is corrected in d6a9312, with a bad copy that it must reject
-  (`tests/floorplan_gate_bad.sh`, now a step of `make signoff`), and the
-  corrected check passed on this run's placed top (14 of 14 items). No
-  release run has yet passed every own check from one commit; the next one
-  carries the corrected check (runs/release_1_2.rst, section 4).
 
 - Global routing still ends with edges over capacity: 16 in the
   partition, whose layout is unchanged, and 19 at the top (60 in release
@@ -81,16 +69,19 @@ Still open, each in [signoff/pending](signoff/pending) or the records:
   gates alone, and showed that most nets on the remaining edges are the
   return crossbar's lane words, which feed all 16 slots
   (runs/congestion.rst, section 6). Detailed routing is clean.
-- The SRAM clocks arrive within 10 ps of release 1.1 at SS for 6 of the
-  20 macros, and up to 32.1 ps earlier for the others. The clock stage
-  chooses each gate's tap by arrival on its estimated wires, and the
-  arrivals move by up to 25 ps by the final stage. Two trials, one that
-  chose the taps again on global routes and one that moved them on the
-  routed and extracted layout (`make tap-eco-trial`), each reached 12 of
-  20 and were not kept: each macro's arrival on extracted wires lies 0.873
-  to 0.964 times its arrival on global routes, and the tree nets within
-  reach of a gate give too coarse a set of arrivals (runs/power_1_2.rst,
-  sections 5 to 7). Setup, hold and the hold buffers are met.
+- In the release layout the SRAM clocks arrive within 10 ps of release
+  1.1 at SS for 6 of the 20 macros, and up to 32.1 ps earlier for the
+  others: the clock stage chooses each gate's tap on its estimated wires,
+  and each macro's arrival on extracted wires lies 0.873 to 0.964 times
+  its arrival on global routes. Two trials that chose the taps again
+  reached 12 of 20. Since commit 4598ae7 the top's route stage puts a
+  buffer in front of each gate whose macro is early, chosen on the routed
+  and extracted layout (`flow/sram_delay.tcl`): 17 buffers bring all 20
+  within 10 ps at SS (-5.3 to +8.1 ps; -12.1 to +8.7 ps at FF), hold
+  buffers unchanged, and sign-off's timing and electrical checks pass on
+  that layout (setup +50.8 / +162.2 / +219.4 ps and hold +18.2 / +14.0 /
+  +5.7 ps at SS / TT / FF). The row stays open until a release run signs
+  off a layout with the step (runs/power_1_2.rst, sections 5 to 8).
 - ECO 1 alone is signed off whole without the release bars: the
   testbench, which is locked, knows revisions A and B only, and its
   directed run under `+revision=b` also checks ECO 2's age override, so
@@ -107,37 +98,37 @@ are in runs/release_1_1.rst.
 
 ## Targets and results
 
-Release 1.2 figures come from the release run on commit 65a6a31
+Release 1.2 figures come from the release run on commit baa733e
 (runs/release_1_2.rst) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release 1.2 runs, 65a6a31 |
+| Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release 1.2 runs, baa733e |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
-| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency`, `make hit-latency-rev-b`, release 1.2 run, 65a6a31 |
-| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +33.1 / +211.5 / +264.2 ps at SS / TT / FF (revision B +33.2 / +211.6 / +263.4) | partition release 1.2 runs, 65a6a31 |
-| Core clock 1.0 GHz, setup, top | WNS at least 0 | +62.0 / +168.5 / +220.2 ps at SS / TT / FF (revision A, and A with ECO 1); revision B +62.0 ps at SS by its record, its release run unfinished | top release 1.2 runs, 65a6a31 |
-| Hold, partition and top | at least 0 | +7.0 ps partition and +5.7 ps top at FF (worst corner); flat timing +5.7 ps (revision A); revision B top +5.7 ps by its record | same runs, `make flat-timing` |
-| Select loop margin for ECO 2 | 100 ps | +127.0 ps; revision B after ECO 2 +79.2 ps | `make select-loop` on each release 1.2 partition run, 65a6a31 |
-| Static IR drop, partition | 0.5% | 0.082% at 12.96 mW (revision B 13.15 mW) | partition release 1.2 runs `ir`, 65a6a31 |
-| Static IR drop, top | 2.5% | 1.15% worst net (VSS; VDD 1.07%) at 131.9 mW, revision A | top release 1.2 runs `ir`, 65a6a31 |
-| Top power on the workload, TT | at most 150 mW, both revisions | 131.9 mW revision A; 132.4 mW revision B (record run, bb19c48) | top sign-off `power`, 65a6a31; groups by `make power-groups` (runs/power_1_2.rst) |
-| Data macros' own Liberty power | at most half of release 1.1's 45.36 mW | 12.63 mW (27.8%), revision B 12.72 mW (28.0%) | `make power-groups` on the release 1.2 top runs, 65a6a31 |
-| SRAM gate enables timed, both modes | clock-gating setup at SS and hold at FF at least 0, no exception | `func`: data +122.4 / +173.8 ps, tag +229.3 / +114.6 ps; `shift`: enables held low, no path | `make gate-timing`, release 1.2 run, 65a6a31 |
-| SRAM clock arrival against release 1.1 | within 10 ps at SS | 6 of 20 (open): -32.1 to +8.1 ps at SS, -21.6 to +11.2 ps at FF | `make clock-report`, release 1.2 run, 65a6a31 |
-| Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `placement`, 65a6a31 |
-| DRC and LVS, both levels | clean | pass at both levels, 0 violations (top: the deck on 156 of 780 windows, as the command samples them; no LVS deck for asap7, the metal traced to the cells' pins) | release 1.2 runs, 65a6a31 |
-| Gate-level simulation, both levels | every run | every run on both levels (revision A; partition of revision B) | release 1.2 runs `gatesim`, 65a6a31 |
-| SLVT share | at most 32% | 3.6% partition (revision B 4.1%), 3.2% top (routed) | `scripts/vt_share.py`, release 1.2 run, 65a6a31 |
-| Starting utilization | 44% | 44.0% | `flow/outline.py` and `scripts/check_floorplan.py`, 65a6a31 |
-| Scan chains balanced within a clock | 10% | 0.0% (2,037 to 2,038 flip-flops on the 15 `clk` chains) | `scripts/check_floorplan.py`, 65a6a31 |
-| Scan flush, all 16 chains | every chain | 16 of 16 at the top and 8 of 8 in the partition, both revisions | `make scan-top`, `make scan-front`, release 1.2 run, 65a6a31 |
-| Global routing without overflow | none | 16 edges partition, 19 top (open; 60 in release 1.1) | flow `5_1_grt`, 65a6a31 |
-| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.5% top | sign-off `coverage`, release 1.2 runs, 65a6a31 |
-| Mutants caught | 26 of 30, 14 of 20 | all drawn partition, 28 of 30 and 19 of 20 top (one more proved equivalent by the command); survivors 17 and 22 proved equal to the RTL, and 104 caught by the gating bench | sign-off `mutants`, 65a6a31; `make gating-bad`; `tests/formal/mutants.sh`, 37 proofs passed on e7e6589 (7.5 minutes) |
-| Synthesized cells per level | at most 99,000, 1.5 times the `cells` setting of 66,000, as sign-off's `size` check compares | 48,080 partition, 70,592 top | sign-off `size`, 65a6a31 |
-| ECO size | at most 1.5% of instances each | ECO 1 0.26%, ECO 2 0.40% | `scripts/eco_count.py`, release 1.2 run, 65a6a31 |
-| Hold buffers, at most release 1.1's plus 10% | 2,053 partition, 7,103 top | 1,866 and 4,553 | `make hold-buffers`, release 1.2 run, 65a6a31 |
+| Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency`, `make hit-latency-rev-b`, release 1.2 run, baa733e |
+| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +33.1 / +211.5 / +264.2 ps at SS / TT / FF (revision B +33.2 / +211.6 / +263.4) | partition release 1.2 runs, baa733e |
+| Core clock 1.0 GHz, setup, top | WNS at least 0 | +62.0 / +168.5 / +220.2 ps at SS / TT / FF (revision A, A with ECO 1, and revision B) | top release 1.2 runs, baa733e |
+| Hold, partition and top | at least 0 | +7.0 ps partition and +5.7 ps top at FF (worst corner), both revisions; flat timing +5.7 ps in both revisions | same runs, `make flat-timing` |
+| Select loop margin for ECO 2 | 100 ps | +127.0 ps; revision B after ECO 2 +79.2 ps | `make select-loop` on each release 1.2 partition run, baa733e |
+| Static IR drop, partition | 0.5% | 0.082% at 12.96 mW (revision B 13.15 mW) | partition release 1.2 runs `ir`, baa733e |
+| Static IR drop, top | 2.5% | 1.15% worst net (VSS; VDD 1.07%) at 131.9 mW, revision A; 1.15% at 132.4 mW, revision B | top release 1.2 runs `ir`, baa733e |
+| Top power on the workload, TT | at most 150 mW, both revisions | 131.9 mW revision A; 132.4 mW revision B | top sign-off `power`, baa733e; groups by `make power-groups` (runs/power_1_2.rst) |
+| Data macros' own Liberty power | at most half of release 1.1's 45.36 mW | 12.63 mW (27.8%), revision B 12.72 mW (28.0%) | `make power-groups` on the release 1.2 top runs, baa733e |
+| SRAM gate enables timed, both modes | clock-gating setup at SS and hold at FF at least 0, no exception | `func`: data +122.4 / +173.8 ps, tag +229.3 / +114.6 ps; `shift`: enables held low, no path | `make gate-timing`, release 1.2 run, baa733e |
+| SRAM clock arrival against release 1.1 | within 10 ps at SS | release layout: 6 of 20 (open), -32.1 to +8.1 ps at SS, -21.6 to +11.2 ps at FF; with the route stage's delay step (4598ae7): 20 of 20, -5.3 to +8.1 ps at SS, -12.1 to +8.7 ps at FF, not yet in a release run | `make clock-report`, release 1.2 run, baa733e; `make clock-report` on the stage's layout, 4598ae7 (runs/power_1_2.rst, section 8) |
+| Die area | at most 75,581 um2 | 75,580 um2 (386.64 x 195.48 um) | top sign-off `placement`, baa733e |
+| DRC and LVS, both levels | clean | pass at both levels, 0 violations (top: the deck on 156 of 780 windows, as the command samples them; no LVS deck for asap7, the metal traced to the cells' pins) | release 1.2 runs, baa733e |
+| Gate-level simulation, both levels | every run | every run on both levels (revision A; partition of revision B) | release 1.2 runs `gatesim`, baa733e |
+| SLVT share | at most 32% | 3.6% partition (revision B 4.1%), 3.2% top (routed) | `scripts/vt_share.py`, release 1.2 run, baa733e |
+| Starting utilization | 44% | 44.0% | `flow/outline.py` and `scripts/check_floorplan.py`, baa733e |
+| Scan chains balanced within a clock | 10% | 0.0% (2,037 to 2,038 flip-flops on the 15 `clk` chains) | `scripts/check_floorplan.py`, baa733e |
+| Scan flush, all 16 chains | every chain | 16 of 16 at the top and 8 of 8 in the partition, both revisions | `make scan-top`, `make scan-front`, release 1.2 run, baa733e |
+| Global routing without overflow | none | 16 edges partition, 19 top (open; 60 in release 1.1) | flow `5_1_grt`, baa733e |
+| Coverage, lines and branches | 90% | 100% and 100% partition, 99.7% and 98.5% top | sign-off `coverage`, release 1.2 runs, baa733e |
+| Mutants caught | 26 of 30, 14 of 20 | all drawn partition, 28 of 30 and 19 of 20 top (one more proved equivalent by the command); survivors 17 and 22 proved equal to the RTL, and 104 caught by the gating bench | sign-off `mutants`, baa733e; `make gating-bad`; `tests/formal/mutants.sh`, 37 proofs passed on e7e6589 (7.5 minutes) |
+| Synthesized cells per level | at most 99,000, 1.5 times the `cells` setting of 66,000, as sign-off's `size` check compares | 48,080 partition, 70,592 top | sign-off `size`, baa733e |
+| ECO size | at most 1.5% of instances each | ECO 1 0.26%, ECO 2 0.40% | `scripts/eco_count.py`, release 1.2 run, baa733e |
+| Hold buffers, at most release 1.1's plus 10% | 2,053 partition, 7,103 top | 1,866 and 4,553 | `make hold-buffers`, release 1.2 run, baa733e |
 
 ## Building
 
@@ -154,7 +145,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make place-top`, `make final-top` | the top through placement and to GDS |
 | `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
 | `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
-| `make signoff`, `make signoff RELEASE=1` | both revisions and ECO 1 alone from a clean checkout to GDS, the sign-off command on each of the six configurations (the four of the release with its release bars) and the own checks of both revisions (outside CI; 191 minutes from an empty `build/` in the release 1.1 run, on 15 cores; the release 1.2 run had not ended after 292 minutes, with revision B's top still to finish) |
+| `make signoff`, `make signoff RELEASE=1` | both revisions and ECO 1 alone from a clean checkout to GDS, the sign-off command on each of the six configurations (the four of the release with its release bars) and the own checks of both revisions (outside CI; 322 minutes from an empty `build/` in the release 1.2 run, on 15 cores; 191 in release 1.1) |
 | `make images` | layout, placement and congestion pictures in `doc/images/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI) |
 | `make rev-b`, `make rev-a1` | revision B (or A with ECO 1 alone) in `build/rev_b/rtl`, from `rtl/` and the patches in `eco/` |
@@ -168,6 +159,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make gating`, `make gating-bad` | the directed SRAM gating bench (plan review rows R15 and R16) on the RTL, and its run on damaged copies of the RTL |
 | `make gate-assert`, `make gate-assert-bad` | the wrappers' gate assertion in an RTL run, and its failure with a gate enable forced low on a copy of the RTL |
 | `make sram-gates`, `make sram-gates-bad` | each macro clock pin of the routed top driven by a clock gate of its own, fed from the clock tree, with a logic enable and its test enable tied low, and the check's failure on a copy of the layout with a bypassed gate |
+| `make delay-eco-trial` | the SRAM delay step run again on a copy of the routed top, with the arrivals and slack at FF before and after (a trial, outside the release flow) |
 | `make gate-timing` | the gate enables' clock-gating setup and hold in both modes at SS and FF on the routed top |
 | `make power-groups` | the top's sign-off power split into SRAM, clock, register, logic and partition groups, with each macro's access rate |
 | `tests/formal/mutants.sh` | the formal proofs of the top's two surviving mutants (outside CI, about 7 minutes) |
