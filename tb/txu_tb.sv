@@ -474,6 +474,37 @@ module txu_tb;
   end
 
   // ==========================================================================
+  // Ports in reset
+  // ==========================================================================
+
+  // From the first edge at which a reset is low, the ports that it covers
+  // offer nothing. A reset may fall between edges or at one, so the ports
+  // are judged at the falling edge of clk, once the reset was already low
+  // at the falling edge before the last rising edge of its clock.
+  bit   resets_armed = 1'b0;
+  logic core_low     = 1'b0;
+  logic axi_low      = 1'b0;
+
+  always @(posedge rst_n) resets_armed = 1'b1;
+
+  always @(negedge clk) begin
+    if (resets_armed && !rst_n && core_low &&
+        (quad_ready === 1'b1 || filter_valid === 1'b1 || miss_valid === 1'b1 || fill_credit === 1'b1))
+      fail($sformatf("core reset: quad_ready %b filter_valid %b miss_valid %b fill_credit %b after an edge with rst_n low",
+                     quad_ready, filter_valid, miss_valid, fill_credit));
+    core_low = !rst_n;
+    if (axi_clk) begin
+      if (resets_armed && !axi_rst_n && axi_low &&
+          (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 ||
+           s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+        fail($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b after an edge with axi_rst_n low",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end else begin
+      axi_low = !axi_rst_n;
+    end
+  end
+
+  // ==========================================================================
   // Quad port checks and watchdog
   // ==========================================================================
 
@@ -1707,6 +1738,7 @@ module txu_tb;
 
       $display("case: core reset %0d in traffic", r);
       wait_cycles(pick(0, 20));
+      @(negedge clk);
       rst_n <= 1'b0;
       @(posedge clk);
       regs.clear();
@@ -1819,6 +1851,7 @@ module txu_tb;
 
       $display("case: AXI reset %0d in traffic", r);
       @(posedge axi_clk);
+      @(negedge clk);
       axi_rst_n <= 1'b0;
       background_on = 1'b0;
       repeat (pick(3, 20)) @(posedge axi_clk);
