@@ -47,10 +47,17 @@ module txu_front (
   // Reset and scan
   // ==========================================================================
 
+  // The reset register clears as soon as rst_n falls, so the partition is
+  // in reset from the first edge of clk at which rst_n is low; it releases
+  // one edge after rst_n rises.
   logic reset_n;
 
-  always_ff @(posedge clk)
-    reset_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_n <= 1'b0;
+    else
+      reset_n <= 1'b1;
+  end
 
   // Scan chains are stitched in the layout
   assign scan_out = 8'd0;

@@ -10,10 +10,17 @@ module txu_reset_sync (
 
   logic first_stage;
 
-  // Both edges of rst_n are sampled, so assertion also takes two cycles
-  always_ff @(posedge clk) begin
-    first_stage <= rst_n;
-    rst_n_sync  <= first_stage;
+  // Assertion is asynchronous: both flops clear as soon as rst_n falls, so
+  // the logic behind the output is in reset from the first edge of clk at
+  // which rst_n is low. Release is synchronous, through both flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      rst_n_sync  <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      rst_n_sync  <= first_stage;
+    end
   end
 
 endmodule
