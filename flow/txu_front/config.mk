@@ -38,7 +38,9 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # The merger's compares and the scheduler's select loop overflowed global
 # routing at 0.70 and no padding (51 edges, at 60% of the core). Drawn at
-# 54% with a lower density and one site each side, they leave one or two.
+# 54% with a lower density and one site each side, they leave some edges
+# one or two tracks over capacity, which detailed routing clears (congestion
+# record).
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export SCAN_CHAINS   = clk:0-7

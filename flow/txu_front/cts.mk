@@ -19,8 +19,10 @@ export POST_CTS_SDC           = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold reads 4 to 6 ps worse in flat timing at the top than in the partition
-# alone, so the partition keeps 10 ps in hand at both corners.
+# Hold is repaired to this margin above the hold uncertainty at both
+# corners: the hold lost between the flow's repair and the checks that judge
+# the partition, flat timing at the top among them, rounded up with one
+# picosecond in hand (specification, section 9.2).
 export HOLD_SLACK_MARGIN  = 4
 export SETUP_SLACK_MARGIN = 0
 
