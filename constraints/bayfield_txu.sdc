@@ -24,10 +24,38 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so they carry twice the margin.
+# The SRAM views are typical only (0.7 V, 25 C). At SS and FF their delays
+# and checks are bounded by the kit's own cells between its TT view and its
+# SS and FF views (specification, section 9.3; scripts/sram_bound.py):
+# delays of 40 ps or more lie at 1.16 to 1.62 times TT at SS and at 0.61 to
+# 0.87 times at FF, and register checks of 40 ps or more at 1.37 to 1.59
+# and 0.64 to 0.72 times. Each corner takes the pessimistic end of its
+# bound, and the typical view's own 10% on the other side. Sign-off names
+# the corner (SIGNOFF_ROLE); the flow, which times its slow and fast
+# corners in one session, takes both corners' delay ends and the slow
+# corner's setup check, and leaves the hold check at the typical value,
+# which binds at FF.
+#
+#   corner      delay early  delay late  setup check  hold check
+#   slow        0.90         1.62        1.62         1.62
+#   typical     0.90         1.10        1.00         1.00
+#   fast        0.61         1.10        1.00         1.00
+#   flow        0.61         1.62        1.62         1.00
 set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
-set_timing_derate -early 0.90 -cell_delay $srams
-set_timing_derate -late  1.10 -cell_delay $srams
+set sram_role flow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set sram_role $::env(SIGNOFF_ROLE)
+}
+set sram_bound [dict create \
+  slow    {0.90 1.62 1.62 1.62} \
+  typical {0.90 1.10 1.00 1.00} \
+  fast    {0.61 1.10 1.00 1.00} \
+  flow    {0.61 1.62 1.62 1.00}]
+lassign [dict get $sram_bound $sram_role] sram_early sram_late sram_setup sram_hold
+set_timing_derate -early $sram_early -cell_delay $srams
+set_timing_derate -late  $sram_late  -cell_delay $srams
+set_timing_derate -late  $sram_setup -cell_check $srams
+set_timing_derate -early $sram_hold  -cell_check $srams
 
 # ----------------------------------------------------------------------------
 # Port drive and load

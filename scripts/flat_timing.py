@@ -68,6 +68,11 @@ def signoff_figures(path):
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
+# The constraints take the SRAM bound of the corner from its role, as in
+# sign-off
+ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
 def run_session(args, mode, sdc, corner):
     session = args.out / mode / corner
     session.mkdir(parents=True, exist_ok=True)
@@ -83,6 +88,7 @@ def run_session(args, mode, sdc, corner):
         FLAT_BLOCK_NETLIST=args.block_netlist,
         FLAT_BLOCK_SPEF=at_corner(args.block_spef, corner),
         FLAT_SDC=sdc,
+        SIGNOFF_ROLE=ROLES[corner],
         FLAT_LIBS=" ".join(at_corner(lib, corner) for lib in args.libs),
         FLAT_PERIOD_SCALE=args.period_scale,
         FLAT_PATH_COUNT=args.paths,
