@@ -103,7 +103,8 @@ stable until the beat is taken.
 ``miss_data`` is ``{miss_id[8:0], line[38:0]}``, with ``miss_id`` the
 reserved ``{set[6:0], way[1:0]}``. The L1 returns the id unchanged on
 ``fill_id``. ``miss_valid`` stays high and ``miss_data`` stable until the
-request is taken. At most 8 requests are outstanding.
+request is taken. Requests leave in any order. At most 8 requests are
+outstanding.
 
 The unit owns 2 fill buffer entries. It pulses ``fill_credit`` once for
 each entry after core reset ends, and once each time an entry is freed.
@@ -117,7 +118,7 @@ a pending fill is dropped and its credit returned.
 
 Registers are 32 bits wide at word addresses, written with byte strobes.
 An address that names no register reads 0 and ignores writes, with an
-OKAY response.
+OKAY response. A write to STATUS is ignored, with an OKAY response.
 
 =============  ===============  ====  =====================================================
 Address        Name             Type  Fields
@@ -126,7 +127,9 @@ Address        Name             Type  Fields
                                       [4] INVALIDATE, write 1 to invalidate the cache, reads 0
 0x004          STATUS           RO    [0] BUSY, a quad or beat is in the unit ahead of the
                                       output register
-                                      [1] COMMIT, a descriptor commit is waiting
+                                      [1] COMMIT, a descriptor commit is waiting. It reads
+                                      0 because every access waits until no commit is
+                                      waiting.
                                       [2] INVALIDATING, a cache invalidation is waiting
 0x100 + 16n    DESC_BASE_LO n   RW    [31:0] line address bits 31:0 of level 0
 0x104 + 16n    DESC_BASE_HI n   RW    [6:0] line address bits 38:32
@@ -147,6 +150,8 @@ shadow base. A write to DESC_SIZE n stops new quads at ``quad_ready``, waits
 until no accepted quad remains before address generation, and then copies
 the shadow base and the written size into descriptor n together. Its write
 response is sent after the copy. Reads return the committed descriptor.
+The shadow base keeps its value after a commit, returns to 0 with a core
+reset and is kept through an AXI reset.
 Software writes BASE_LO, BASE_HI and then SIZE of one descriptor, and
 quads already accepted use the descriptor that was in force when they were
 accepted.
@@ -174,8 +179,10 @@ The write response follows the usual settle of a register write and does
 not wait for the drain. STATUS.INVALIDATING reads 1 in every read whose
 address is accepted after that response, until the clear. A further write
 of 1 while an invalidation is waiting joins it, because the one clear
-covers every line filled before it. A write of 0 to bit 4 neither starts
-nor stops an invalidation. COLLAPSE is written by the same write as usual.
+covers every line filled before it. A write that arrives as the clear is
+made either joins it or starts a new invalidation. A write of 0 to bit 4
+neither starts nor stops an invalidation. COLLAPSE is written by the same
+write as usual.
 
 A core reset ends a waiting invalidation, and the cache is empty after it.
 An AXI reset does not affect a waiting invalidation. A CTRL write that an
@@ -199,18 +206,27 @@ The effect of each reset alone is given in the following table.
 Event                      Effect
 =========================  ===================================================================
 ``rst_n`` low              core domain, partition, cache state and registers return to reset.
-                           ``rst_n`` must stay low for at least 4 cycles of ``clk``.
-                           ``quad_ready``, ``filter_valid``, ``miss_valid`` and ``fill_credit``
-                           are low. An AXI access in progress or arriving completes with
-                           SLVERR and has no effect.
+                           The reset is asserted asynchronously and released through a
+                           two-flop synchronizer. ``rst_n`` must stay low for at least 4
+                           cycles of ``clk``. From the first edge of ``clk`` at which
+                           ``rst_n`` is low, ``quad_ready``, ``filter_valid``, ``miss_valid``
+                           and ``fill_credit`` are low, and an AXI access in progress or
+                           arriving completes with SLVERR and has no effect. A response
+                           already offered keeps its value until it is taken.
 ``rst_n`` rises            the cache is empty. ``fill_credit`` pulses twice in the following
-                           cycles. ``quad_ready`` may rise from the second cycle after the
-                           synchronized release.
-``axi_rst_n`` low          the AXI slave drops any access in progress, and all ``s_axi_*ready``
-                           and ``*valid`` outputs are low. Registers and core traffic are
-                           unaffected. No write is repeated or invented.
+                           cycles. ``quad_ready`` rises at the fourth edge of ``clk`` after
+                           ``rst_n`` rises, and the first quad is taken at the fifth. An
+                           access that arrives at one of the first three edges of ``clk``
+                           after ``rst_n`` rises also completes with SLVERR and has no effect.
+``axi_rst_n`` low          the AXI slave drops any access in progress. The reset is asserted
+                           asynchronously and released through a two-flop synchronizer.
+                           ``axi_rst_n`` must stay low for at least 2 cycles of ``axi_clk``.
+                           Every ``s_axi_*ready`` and ``s_axi_*valid`` output is low from the
+                           first edge of ``axi_clk`` at which ``axi_rst_n`` is low. Registers
+                           and core traffic are unaffected. No write is repeated or invented.
 ``axi_rst_n`` rises        the slave accepts an access from the first cycle after the
-                           synchronized release.
+                           synchronized release and serves it once any commit that the reset
+                           cut is done.
 =========================  ===================================================================
 
 5. Partition ports

@@ -458,10 +458,18 @@ from the same source, with every rising edge aligned to a rising edge of
 ``clk``. Paths between the two domains are timed synchronously with a
 period of 1 ns, and no synchronizer sits on them.
 
-Each clock has an active-low reset, synchronized by a two-flop
-``txu_reset_sync``. Every functional flip-flop resets synchronously. The
-synchronized reset is ORed into the enable of every clock gate whose
-registers have a reset value.
+Each clock has an active-low reset with a two-flop synchronizer
+(``txu_reset_sync``). Both flip-flops of the synchronizer clear
+asynchronously when the reset falls, and the release passes through the
+two of them. The partition registers its reset input once more, in a
+flip-flop that also clears asynchronously and releases one edge later. The
+logic behind each reset is therefore in reset from the first edge of its
+clock at which the reset is low. Every other functional flip-flop resets
+synchronously, and the assertion is timed from the reset port through
+the clears to those flip-flops within the port's budget (section 9.1).
+The synchronized reset is ORed into the enable of every clock gate whose
+registers have a reset value. The synchronizers and the partition's reset
+flip-flop are on no scan chain.
 
 A write crosses to the core domain as a toggle, which the core domain
 compares with its own delayed copy. While either domain is in reset, that
@@ -554,6 +562,50 @@ picosecond in hand, because the losses come from single layouts. Up to
 global routing the SRAM clock pins carry 30 ps of hold uncertainty in
 place of 8, because hold into the SRAMs read up to 20 ps worse on
 extracted wires than on global routes.
+
+9.3 SRAM timing at SS and FF
+----------------------------
+
+The SRAM macros have typical views only (0.7 V, 25 C), with a clock to
+``rd_out`` delay of 218 ps and 50 ps of setup and hold on every input. At
+SS and FF their delays and checks are bounded by the way the kit's own
+cells move between its TT view and its SS and FF views. The cells compared
+are the registers (clock to output, setup and hold) and the buffers and
+inverters of every size, in LVT, RVT and SLVT, at every table point of
+40 ps or more at TT, since the macros' smallest figure is 50 ps. The
+ratios to TT are given in the following table (``scripts/sram_bound.py``).
+
+==========================  ==========  ==========  ==========
+Cells                       Points      SS / TT     FF / TT
+==========================  ==========  ==========  ==========
+register clock to output    843         1.32-1.59   0.67-0.81
+register setup and hold     18          1.37-1.59   0.64-0.72
+buffers and inverters       3,200       1.16-1.61   0.61-0.87
+all                         4,061       1.16-1.61   0.61-0.87
+==========================  ==========  ==========  ==========
+
+Each corner takes the pessimistic end of its bound for the macros, with
+the typical view's own 10% on the other side, as given in the following
+table. The checks at FF stay at their typical values, which lie above
+the kit's FF range. The constraints of both modes apply these factors as
+derates on the macro cells. The flow times its slow and fast corners in
+one session, so it takes the late delay and setup factors of SS and the
+early delay factor of FF, and it keeps the hold check at its typical
+value, which is the one that binds at FF.
+
+=========  ===========  ==========  ===========  ==========
+Corner     Delay early  Delay late  Setup check  Hold check
+=========  ===========  ==========  ===========  ==========
+SS         0.90         1.62        1.62         1.62
+TT         0.90         1.10        1.00         1.00
+FF         0.61         1.10        1.00         1.00
+flow       0.61         1.62        1.62         1.00
+=========  ===========  ==========  ===========  ==========
+
+A read at SS is thus timed at 353 ps and a read at FF at 133 ps. These
+factors are a bound and not a characterization, so every figure that rests
+on the SRAM views (slack of paths into or out of a macro, and the macros'
+power) is an estimate.
 
 10. Scan and clock gating
 =========================
@@ -964,4 +1016,11 @@ STATUS.BUSY                 found while the invalidation was added: the schedule
                             waits for two drained cycles in a row
 collapse guard, age         revision B carries ECO 1 and ECO 2 (section 14). Both are
 override                    kept as patches, and the RTL itself stays revision A
+reset assertion             failing test: the testbench judges the ports from the
+                            first edge at which each reset is low, and
+                            ``quad_ready``, ``miss_valid`` and ``s_axi_rvalid``
+                            were still high after that edge, because both
+                            synchronizers and the partition's reset register also
+                            sampled the assertion. Their flip-flops now clear
+                            asynchronously (section 9)
 ==========================  ==========================================================
