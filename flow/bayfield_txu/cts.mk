@@ -26,14 +26,6 @@ export POST_CTS_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 3
 export SETUP_SLACK_MARGIN = 0
 
-# Timing repair keeps the synthesized logic of every cone and only sizes
-# and buffers it. On the layout of commit 2b09632 the cones that it rebuilt
-# after the tree left 18 registers (the miss table's way bit and the tag
-# state behind it) with a next state that differs from the synthesized
-# netlist, which sign-off's equiv check found. The partition's rebuilt
-# cones prove equal, and it keeps them.
-export SKIP_PIN_SWAP = 1
-
 # Hold uncertainty on the SRAM clock pins up to global routing, against the
 # SDC's 8 ps elsewhere.
 export SRAM_HOLD_UNCERTAINTY = 30
