@@ -64,6 +64,14 @@ proc chain_tail {block index} {
   while {$net ne "NULL"} {
     set driver [restitch_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+
+    # A buffer that also feeds logic stays with the flop that drives it
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > ($tail eq "" ? 0 : 1)} break
+
     set tail $driver
     set net NULL
     foreach iterm [$driver getITerms] {
