@@ -19,6 +19,8 @@ CLASSES = {
     "inside_block": "inside the partition",
     "ports_to_block": "top input port to partition register",
     "block_to_ports": "partition register to top output port",
+    "sram_reads": "SRAM macro to register",
+    "sram_inputs": "register or port to SRAM macro",
 }
 DONE = "flat_timing: session complete"
 
@@ -203,9 +205,11 @@ def report(args, results, top_figures, block_figures):
         lines.append(f"The partition's own sign-off figures were not found ({args.block_signoff}).")
     lines.append("")
 
-    lines.append("4. Worst paths across the partition boundary, over every mode and corner")
+    lines.append("4. Worst paths across the partition boundary and through the SRAM macros,")
+    lines.append("   over every mode and corner")
     lines.append("")
-    for name in ("top_to_block", "block_to_top", "ports_to_block", "block_to_ports"):
+    for name in ("top_to_block", "block_to_top", "ports_to_block", "block_to_ports",
+                 "sram_reads", "sram_inputs"):
         for side, check in SIDES.items():
             found = [(result[f"{name}_{side}"], result) for result in done if result[f"{name}_{side}"]]
             if not found:

@@ -82,7 +82,9 @@ if {[catch {
     # Registers are split by name. The SRAM macros are no registers to the
     # timer, and all of them stand at the top.
     set inside  {}
-    set outside [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+    set srams   [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+    if {![llength $srams]} { error "no SRAM macro" }
+    set outside $srams
     foreach cell [all_registers] {
         if {[string match $instance/* [get_full_name $cell]]} { lappend inside $cell } else { lappend outside $cell }
     }
@@ -93,7 +95,9 @@ if {[catch {
         block_to_top    [list -from $inside       -to $outside] \
         inside_block    [list -from $inside       -to $inside] \
         ports_to_block  [list -from [all_inputs]  -to $inside] \
-        block_to_ports  [list -from $inside       -to [all_outputs]]]
+        block_to_ports  [list -from $inside       -to [all_outputs]] \
+        sram_reads      [list -from $srams] \
+        sram_inputs     [list -to $srams]]
 
     file delete $session/boundary.rpt
     dict for {class range} $classes {
