@@ -525,6 +525,26 @@ reset-x-netlist:
 reset-x-bad:
 	tests/reset_x_bad.sh $(RESET_X_DIR)/bad
 
+# Each reset is dropped between clock edges while the unit is idle or holds
+# an AXI response. The bad target removes the asynchronous clear of the
+# synchronizer's second flop in a copy of the RTL and must see the AXI
+# response outputs stay high until the next edge.
+.PHONY: reset-async reset-async-bad
+
+RESET_ASYNC_DIR   ?= $(BUILD)/reset_async
+RESET_ASYNC_RTL   ?= $(TOP_RTL)
+RESET_ASYNC_BENCH := tests/reset_async_tb.sv
+
+reset-async:
+	mkdir -p $(RESET_ASYNC_DIR)/rtl
+	printf '%s\n' $(abspath $(RESET_ASYNC_RTL) $(SIM_MODELS) scripts/scan_cells.v $(RESET_ASYNC_BENCH)) \
+	  > $(RESET_ASYNC_DIR)/rtl/files.f
+	$(call simulate,$(RESET_ASYNC_DIR)/rtl/files.f,reset_async_tb,$(RESET_ASYNC_DIR)/rtl/sim.log)
+	grep '^reset_async: PASS' $(RESET_ASYNC_DIR)/rtl/sim.log
+
+reset-async-bad:
+	tests/reset_async_bad.sh $(RESET_ASYNC_DIR)/bad
+
 # ----------------------------------------------------------------------------
 # SRAM clock gates
 # ----------------------------------------------------------------------------

@@ -48,6 +48,10 @@ run_step gating_bad     make gating-bad
 run_step gate_assert    make gate-assert
 run_step gate_assert_bad make gate-assert-bad
 
+# Resets asserted between clock edges, also on a faulty copy
+run_step reset_async    make reset-async
+run_step reset_async_bad make reset-async-bad
+
 # Partition through placement, then equivalence
 run_step place_front    make place-front NUM_CORES=8
 run_step equiv_front    make equiv-front
