@@ -1049,6 +1049,8 @@ class Patch:
             for pin, net in pins.items():
                 if pin in cell.outputs:
                     continue
+                # A pin that the patch moved already left its old net
+                net = current.get((name, pin), net)
                 loads[net] = loads.get(net, 0) - 1
                 if loads[net] <= 0:
                     source = self.base.driver.get(net)
