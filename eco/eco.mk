@@ -8,7 +8,9 @@
 # rtl/ stays revision A. Each later revision is a copy of it in
 # build/REVISION/rtl with its ECO patches applied in order. A patch must
 # apply without fuzz. The patches go onto a fresh copy, which replaces the
-# revision's sources only once all of them have applied.
+# revision's sources only once all of them have applied, and only where
+# they differ, so that a sign-off run reading them is never left without
+# its files.
 .PHONY: rev-a1 rev-b synth-front-rev-a1 synth-front-rev-b
 
 REVISION_PATCHES_rev_a1 := eco/eco1.patch
@@ -25,9 +27,12 @@ for patch_file in $(REVISION_PATCHES_$(1)); do \
   patch $(PATCH_OPTIONS) -d $(BUILD)/$(1).new -i $(PROJECT)/$$patch_file \
     || { echo "$$patch_file does not apply to rtl/"; exit 1; }; \
 done
-rm -rf $(BUILD)/$(1)/rtl
 mkdir -p $(BUILD)/$(1)
-mv $(BUILD)/$(1).new/rtl $(BUILD)/$(1)/rtl
+if diff -r -q $(BUILD)/$(1).new/rtl $(BUILD)/$(1)/rtl > /dev/null 2>&1; then \
+  echo "$(1): sources unchanged"; \
+else \
+  rm -rf $(BUILD)/$(1)/rtl && mv $(BUILD)/$(1).new/rtl $(BUILD)/$(1)/rtl; \
+fi
 rm -rf $(BUILD)/$(1).new
 endef
 
