@@ -65,7 +65,7 @@ txu_front,power_mw,12.9635
 txu_front,setup_slack_ns,0.033125
 txu_front,synth_cells,48080
 txu_front,timed_endpoints,44754
-txu_front,wire_length_um,358205
+txu_front,wire_length_um,350820
 txu_front_eco1,bench_cycles_per_quad,1.921
 txu_front_eco1,bench_peak2_cycles_per_quad,1.005
 txu_front_eco1,bench_peak4_cycles_per_quad,2.01
@@ -81,7 +81,7 @@ txu_front_eco1,power_mw,12.9783
 txu_front_eco1,setup_slack_ns,0.033209
 txu_front_eco1,synth_cells,48189
 txu_front_eco1,timed_endpoints,44754
-txu_front_eco1,wire_length_um,359849
+txu_front_eco1,wire_length_um,351914
 txu_front_rev_b,bench_cycles_per_quad,1.895
 txu_front_rev_b,bench_head_wait_max,4
 txu_front_rev_b,bench_peak2_cycles_per_quad,1.005
@@ -98,4 +98,4 @@ txu_front_rev_b,power_mw,13.1516
 txu_front_rev_b,setup_slack_ns,0.033211
 txu_front_rev_b,synth_cells,48253
 txu_front_rev_b,timed_endpoints,44766
-txu_front_rev_b,wire_length_um,361877
+txu_front_rev_b,wire_length_um,353115
