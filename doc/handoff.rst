@@ -33,8 +33,12 @@ as unsupported.
 Each reset is active low and asynchronous to assert. The block releases
 each through its own two-flop synchronizer (``u_core_reset`` on ``clk``,
 ``u_axi_reset`` on ``axi_clk``), so no reset needs to be synchronized
-outside. ``rst_n`` must stay low for at least 4 cycles of ``clk``
-(interface specification, section 4).
+outside. The outputs that a reset covers are low from the first edge of
+its clock at which it is low. ``rst_n`` must stay low for at least 4
+cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``
+(interface specification, section 4). The assertion of each reset is
+timed from its port like any other input, against the budget of section
+3.
 
 3. Port budgets
 ===============
@@ -77,7 +81,7 @@ following table.
 ==========================  ================================
 Figure                      Value
 ==========================  ================================
-power on the workload, TT   131.9 mW (revision B 132.4 mW)
+power on the workload, TT   131.9 mW (revision B 132.4 mW), estimate
 of which in the SRAMs       100.6 mW: 20.6 mW from their Liberty
                             views and 80.0 mW of added margin
 static drop, VDD            1.07% (7.49 mV)
@@ -140,18 +144,13 @@ flip-flops, to 1,371. These figures are release 1.2's.
 7. Open items
 =============
 
-Every item still open stands in the project's pending list with its
-figure and cause. At release 1.2 that is:
-
-* the global-route overflow left in the layouts, which revision B's top
-  shares: 16 edges in the partition and 19 at the top, one or two tracks
-  each, with detailed routing clean and no sign-off check failing;
-* the SRAM clock arrival: in the release 1.2 layout 6 of the 20 macros
-  are clocked within 10 ps of release 1.1 at SS, the others up to 32.1 ps
-  earlier, with timing met at every corner. The top's route stage puts a
-  delay buffer in front of each early gate since commit 4598ae7, which
-  brings all 20 within 10 ps; a layout with it has passed sign-off's
-  timing and electrical checks but not yet a release run.
+The figures of sections 4 to 6 are release 1.2's. The top's slack, power
+and drop rest on the SRAM macros' typical views with the bound of the
+design specification, section 9.3, and are estimates. Release 1.3, which
+corrects the reset assertion and the SRAM bound, has been laid out but
+not yet signed off (its run record). Every item still open stands in the
+project's pending list with its figure and cause: the global-route
+overflow, the SRAM clock arrival and the partition's hold buffers.
 
 The SS, TT and FF parasitics of the views are one file, since the
 sign-off extraction has one process corner.

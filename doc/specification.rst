@@ -675,7 +675,8 @@ and the 16 data macros' own Liberty power (without the fixed figure that
 the drop analysis adds to each macro) from 45.36 to 12.63 mW. The data
 gates open only on the cycles in which their macro is enabled, and the
 tag gates on 60 to 80% of the cycles. These figures come from the sign-off
-runs of release 1.2, split by group in the power record of that release.
+runs of release 1.2, split by group in the power record of that release,
+and rest on the SRAM views, so they are estimates (section 9.3).
 
 11. Throughput and size
 =======================

@@ -10,96 +10,71 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ![Routed top level](doc/images/bayfield_txu.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-**Release 1.2** is revisions A and B again, from commit baa733e, with a
-clock gate in front of each of the 20 SRAM macros and the output queue
-read through a copy of its head in each slot. It is signed off: `make
-signoff RELEASE=1` from an empty `build/` folder passed every one of its
-45 steps in 322 minutes, and the four configurations of the
-release end `SIGNOFF PASS` under `--release` (runs/release_1_2.rst).
-Release 1.1 is commit 3efa592 (runs on 53619b3), which still builds it.
-Commits after baa733e add a delay buffer in front of each early SRAM
-gate to the top's route stage (4598ae7), which brings every SRAM clock
-within 10 ps of release 1.1; no release run has yet been made of a layout
-with it (below).
+**Release 1.3** (not yet signed off) is revisions A and B from commit d1a82c1, laid out
+anew with two corrections to release 1.2. Both resets now act from the
+first edge of their clock at which they are low: each synchronizer and
+the partition's reset flip-flop clear asynchronously and release through
+their flip-flops as before. The SRAM macros, whose views are typical
+only, are timed at SS and FF with a bound taken from the kit's own cells
+(a read of 353 ps at SS against 240 ps before; specification, section
+9.3). ECO 1 and ECO 2 were applied again to the new routed partition.
+Its release run (runs/release_1_3.rst) laid out both revisions and passed every own check that ended, but it did not sign off: the partitions failed only the `record` check on a 2.1% shorter wire length, which has since been recorded, and the two tops run side by side ran out of memory. No configuration of release 1.3 has `SIGNOFF PASS` yet, and the next step is a release run of one commit with the tops one at a time. Release 1.2 is commit baa733e (runs/release_1_2.rst),
+which still builds it.
 
 | Level | Revision A | Revision B | Revision A with ECO 1 alone |
 |---|---|---|---|
-| `txu_front` (partition) | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) | SIGNOFF OPEN (24 passed, 4 open) |
-| `bayfield_txu` (top) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) | SIGNOFF OPEN (25 passed, 5 open) |
+| `txu_front` (partition) | all passed but `record` (26) | all passed but `record` (27) | `record` failed, 4 open as in 1.2 |
+| `bayfield_txu` (top) | killed for memory; partial run passed equiv, slack, electrical, power, drop | stopped; 21 checks passed, none failed | not run |
 
-The SRAM macros' Liberty views charge 1.345 pJ on every clock edge, with
-or without an access, and the data macros are accessed in under a quarter
-of the cycles of the workload. Each wrapper now clocks its macro through
-an ICGx4DC gate that opens on the macro's own enable (data) or on the
-issue, replay and fill flip-flops (tag), and is shut in shift. The clock
-stage places each gate beside its macro's clock pin and drives it from
-the register tree at the macro's release 1.1 offset (the specification's
-sections on clocks and on the SRAM clock gates, runs/power_1_2.rst, and
-the plan review's rows R15 to R19). Release 1.1 against 1.2, from the
-release runs of 53619b3 and baa733e:
+Every slack, power and drop figure of the top rests on the SRAM macros'
+typical views with the bound of the specification, section 9.3, and is
+an estimate (marked *est.* below). The partition has no SRAM, and its
+figures are not estimates.
 
-| Figure | 1.1, A | 1.2, A | 1.1, B | 1.2, B |
-|---|---|---|---|---|
-| Top power on the workload at TT, mW (target at most 150) | 167.9 | 131.9 | 168.2 | 132.4 |
-| Data macros' own Liberty power, mW (target at most half of 1.1) | 45.36 | 12.63 | 45.36 | 12.72 |
-| Of it, their clock pins | 43.04 | 10.30 | 43.04 | 10.40 |
-| Tag macros' own Liberty power, mW | 11.29 | 7.98 | 11.29 | 8.07 |
-| Fixed per-macro figures for the drop, mW | 80.0 | 80.0 | 80.0 | 80.0 |
-| Top's clock network, mW | 4.71 | 4.66 | 4.72 | 4.67 |
-| Top's registers and logic, mW | 13.55 | 13.70 | 13.64 | 13.78 |
-| Partition, mW | 12.96 | 12.96 | 13.15 | 13.15 |
-| Top clock insertion / skew at SS, ps | 434.5 / 42.3 | 414.0 / 56.1 | same | same |
-| Hold buffers, partition / top (targets 2,053 / 7,103) | 1,866 / 6,457 | 1,866 / 4,553 | same | same |
-| Global-route edges over capacity, partition / top, first / last | 39 / 16, 73 / 60 | 39 / 16, 29 / 19 | same | same |
-| Partition setup, SS / TT / FF, ps | +33.1 / +211.5 / +264.2 | +33.1 / +211.5 / +264.2 | +33.2 / +211.6 / +263.4 | +33.2 / +211.6 / +263.4 |
-| Partition hold, SS / TT / FF, ps | +24.5 / +12.9 / +7.0 | +24.5 / +12.9 / +7.0 | same | +24.5 / +12.9 / +7.0 |
-| Top setup, SS / TT / FF, ps | +61.6 / +175.9 / +229.2 | +62.0 / +168.5 / +220.2 | same | +62.0 / +168.5 / +220.2 |
-| Top hold, SS / TT / FF, ps | +14.7 / +11.3 / +6.0 | +18.2 / +14.0 / +5.7 | same | +18.2 / +14.0 / +5.7 |
-| Flat timing, setup at SS / hold at FF, ps | +32.1 / +6.0 | +32.1 / +5.7 | +31.3 / +6.0 | +31.3 / +5.7 |
-| Static drop, top, worst net | 1.41% | 1.15% | 1.41% | 1.15% |
+Release 1.2 against 1.3, from their release runs:
+
+| Figure (run on d1a82c1) | 1.2, A | 1.3, A | 1.3, B |
+|---|---|---|---|
+| Partition setup, SS / TT / FF, ps | +33.1 / +211.5 / +264.2 | +26.7 / +252.4 / +293.1 | +26.6 / +252.4 / +293.2 |
+| Partition hold, SS / TT / FF, ps | +24.5 / +12.9 / +7.0 | +18.2 / +13.0 / +6.1 | +18.2 / +13.5 / +6.1 |
+| Top setup, SS / TT / FF, ps, *est.* | +62.0 / +168.5 / +220.2 | +43.6 / +147.5 / +199.2 | +43.6 / +147.5 / +199.2 |
+| Top hold, SS / TT / FF, ps, *est.* | +18.2 / +14.0 / +5.7 | +18.2 / +13.3 / +8.0 | +18.2 / +13.3 / +8.0 |
+| SRAM reads / inputs, setup at SS, ps, *est.* | . | +51.8 / +74.0 (flow parasitics) | . |
+| Static drop, top, worst net, *est.* | 1.15% | 1.23% | 1.23% |
+| Hold buffers, partition / top (limits 2,053 / 7,103) | 1,866 / 4,553 | 2,750 / 4,899 | . |
+| ECO 1 / ECO 2 share of instances | 0.26% / 0.40% | 0.20% / 0.32% | . |
+| SRAM clocks within 10 ps of 1.1 at SS | 6 of 20 | 15 of 20 | same |
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
 
-- Global routing still ends with edges over capacity: 16 in the
-  partition, whose layout is unchanged, and 19 at the top (60 in release
-  1.1), one or two tracks each. Copies of the output queue's read select
-  beside each slot took the top from 49 to 26 edges against the SRAM
-  gates alone, and showed that most nets on the remaining edges are the
-  return crossbar's lane words, which feed all 16 slots
-  (runs/congestion.rst, section 6). Detailed routing is clean.
-- In the release layout the SRAM clocks arrive within 10 ps of release
-  1.1 at SS for 6 of the 20 macros, and up to 32.1 ps earlier for the
-  others: the clock stage chooses each gate's tap on its estimated wires,
-  and each macro's arrival on extracted wires lies 0.873 to 0.964 times
-  its arrival on global routes. Two trials that chose the taps again
-  reached 12 of 20. Since commit 4598ae7 the top's route stage puts a
-  buffer in front of each gate whose macro is early, chosen on the routed
-  and extracted layout (`flow/sram_delay.tcl`): 17 buffers bring all 20
-  within 10 ps at SS (-5.3 to +8.1 ps; -12.1 to +8.7 ps at FF), hold
-  buffers unchanged, and sign-off's timing and electrical checks pass on
-  that layout (setup +50.8 / +162.2 / +219.4 ps and hold +18.2 / +14.0 /
-  +5.7 ps at SS / TT / FF). The row stays open until a release run signs
-  off a layout with the step (runs/power_1_2.rst, sections 5 to 8).
-- ECO 1 alone is signed off whole without the release bars: the
-  testbench, which is locked, knows revisions A and B only, and its
-  directed run under `+revision=b` also checks ECO 2's age override, so
-  that run and the coverage, mutant and gate-level runs that repeat it
-  stand open for ECO 1 alone. Every other check passes.
-- The top's mutant 104 survives the locked testbench. It changes the
-  outputs, and the gating bench catches it (`make gating-bad`,
-  runs/testbench.rst, section 9). The two older survivors are still
-  proved equal to the RTL (`tests/formal/mutants.sh`: 37 proofs passed on e7e6589).
+- A release run of one commit: no configuration of 1.3 is signed off
+  (runs/release_1_3.rst, sections 1 and 5).
+- The partition's hold buffers, 2,750 against 2,053: the global-route
+  stage's repair added 890 for 8 endpoints.
+- The SRAM clock arrival: 15 of 20 macros within 10 ps of release 1.1 at
+  SS, five data banks 10.3 to 29.8 ps late.
+- Global-route overflow: 3 edges in the partition and 52 at the top, with
+  detailed routing clean.
+- ECO 1 alone: the locked testbench knows revisions A and B only, so its
+  directed run and the coverage, mutant and gate-level runs stand open.
+- Mutant survivors of the locked testbench: 18 (the AXI synchronizer's
+  second flop without its asynchronous clear), caught by `make
+  reset-async`; 104, caught by `make gating-bad`; 17 and 22, proved equal
+  by `tests/formal/mutants.sh`.
 
 The figures below name the commit and the run that made them; the runs
-are recorded in [runs/](runs/README.rst). Release 1.1's status and figures
-are in runs/release_1_1.rst.
+are recorded in [runs/](runs/README.rst). Release 1.2's status and figures
+are in runs/release_1_2.rst.
 
 ## Targets and results
 
-Release 1.2 figures come from the release run on commit baa733e
-(runs/release_1_2.rst) unless the row names another run.
+The table below still gives release 1.2's signed-off figures, from the
+release run on commit baa733e (runs/release_1_2.rst), unless the row
+names another run. Release 1.3's figures so far are in the status table
+above; the top's slack, power and drop rest on typical-only SRAM views
+and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
