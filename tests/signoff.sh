@@ -120,29 +120,26 @@ run_step select_loop_b make select-loop LOOP_RUN=build/signoff/txu_front_rev_b
 
 # The own checks on the layouts (the hit-latency bench alone takes near an
 # hour) go on beside the tops' sign-off: none of them feeds a top's run.
-# The tops of revisions A and B run side by side with half the jobs each,
-# and the top with ECO 1 alone after them: a top's routing check alone
-# takes some 8 GB, and three tops at once ran out of memory.
-signoff_step bayfield_txu "$RELEASE" $((JOBS / 2)) &
-top_a=$!
-signoff_step bayfield_txu_rev_b "$RELEASE" $((JOBS / 2)) &
-top_b=$!
+signoff_step bayfield_txu
+revision_a_checks() {
+  run_step power_groups_a make power-groups
+  run_step flat_timing_a make flat-timing
+  run_step views_a make views REVISION=a
+  run_step views_bad_a make views-bad REVISION=a
+}
+revision_a_checks &
+after_a=$!
 
-wait $top_a
-run_step power_groups_a make power-groups
-run_step flat_timing_a make flat-timing
-run_step views_a make views REVISION=a
-run_step views_bad_a make views-bad REVISION=a
-
-wait $top_b
-eco1_step bayfield_txu_rev_a1 &
-top_a1=$!
+# The tops run one at a time: a top's routing check alone takes some 8 GB,
+# and three at once ran out of memory.
+eco1_step bayfield_txu_rev_a1
+signoff_step bayfield_txu_rev_b
+wait $after_a
 run_step power_groups_b make power-groups POWER_RUN=build/signoff/bayfield_txu_rev_b
 run_step flat_timing_b make flat-timing FLAT_DIR=build/flat_timing_rev_b \
   FLAT_TOP_RUN=build/signoff/bayfield_txu_rev_b FLAT_FRONT_RUN=build/signoff/txu_front_rev_b
 run_step views_b make views REVISION=b
 run_step views_bad_b make views-bad REVISION=b
-wait $top_a1
 wait $checks
 
 passed=$(grep -c '^PASS' "$OUT/summary.txt")
