@@ -545,6 +545,29 @@ reset-async:
 reset-async-bad:
 	tests/reset_async_bad.sh $(RESET_ASYNC_DIR)/bad
 
+# A descriptor commit against quads in flight (interface specification,
+# section 3.1): two copies of the partition, one drained before the size
+# write and one written while quads are in the level-of-detail pipeline,
+# must give every quad the same level-of-detail output. The bad target
+# drops the pipeline stages from the unit's busy flag in a copy of the RTL
+# and must see quads that were accepted earlier take the new descriptor.
+.PHONY: commit-order commit-order-bad
+
+COMMIT_ORDER_DIR   ?= $(BUILD)/commit_order
+COMMIT_ORDER_RTL   ?= $(FRONT_RTL)
+COMMIT_ORDER_BENCH := tests/commit_order_tb.sv
+
+commit-order:
+	mkdir -p $(COMMIT_ORDER_DIR)/rtl
+	printf '%s\n' $(abspath $(COMMIT_ORDER_RTL) scripts/scan_cells.v $(COMMIT_ORDER_BENCH)) \
+	  > $(COMMIT_ORDER_DIR)/rtl/files.f
+	$(call simulate,$(COMMIT_ORDER_DIR)/rtl/files.f,commit_order_tb,$(COMMIT_ORDER_DIR)/rtl/sim.log)
+	grep '^commit_order: ' $(COMMIT_ORDER_DIR)/rtl/sim.log
+	grep -q '^commit_order: PASS' $(COMMIT_ORDER_DIR)/rtl/sim.log
+
+commit-order-bad:
+	tests/commit_order_bad.sh $(COMMIT_ORDER_DIR)/bad
+
 # ----------------------------------------------------------------------------
 # SRAM clock gates
 # ----------------------------------------------------------------------------

@@ -52,6 +52,10 @@ run_step gate_assert_bad make gate-assert-bad
 run_step reset_async    make reset-async
 run_step reset_async_bad make reset-async-bad
 
+# A descriptor commit against quads in flight, also on a faulty copy
+run_step commit_order   make commit-order
+run_step commit_order_bad make commit-order-bad
+
 # Partition through placement, then equivalence
 run_step place_front    make place-front NUM_CORES=8
 run_step equiv_front    make equiv-front
