@@ -75,17 +75,17 @@ The drop analysis assumed 50 bumps of 24 um on a 40 um square pitch, 10
 columns by 5 rows centred on the die (x from 13.3 um and y from 17.74 um),
 checkered VDD and VSS, each fed onto the M9 straps of its net under the
 pad. The package must land supply bumps there or closer. The power and
-drop of revision A, from its release 1.2 sign-off, are given in the
+drop of revision A, from its release 1.3 sign-off, are given in the
 following table.
 
 ==========================  ================================
 Figure                      Value
 ==========================  ================================
-power on the workload, TT   131.9 mW (revision B 132.4 mW), estimate
+power on the workload, TT   132.0 mW (revision B 132.5 mW), estimate
 of which in the SRAMs       100.6 mW: 20.6 mW from their Liberty
                             views and 80.0 mW of added margin
-static drop, VDD            1.07% (7.49 mV)
-static drop, VSS            1.15% (8.04 mV)
+static drop, VDD            1.23% (8.58 mV), estimate
+static drop, VSS            1.14% (7.97 mV), estimate
 ==========================  ================================
 
 Each SRAM macro is clocked through its own clock gate, which opens only
@@ -128,29 +128,31 @@ revision A (``scripts/eco_count.py``, run record of the ECO stages).
 =====  =====================================  =======  =======  =========  =================
 ECO    Change                                 Added    Removed  Share      New flip-flops
 =====  =====================================  =======  =======  =========  =================
-1      collapse guard in ``txu_lod``          121      28       0.26%      none
-2      age override in ``txu_sched``          214      8        0.40%      3, on existing
+1      collapse guard in ``txu_lod``          94       23       0.20%      none
+2      age override in ``txu_sched``          169      18       0.32%      3, on existing
                                                                            leaves and chains
 =====  =====================================  =======  =======  =========  =================
 
 Pins, the outline and the clock tree are unchanged by both, and each
 routed netlist is proved equal to its patched RTL. The select loop keeps
-+79.2 ps at SS after ECO 2 with the sign-off's parasitics (+127.0 ps in
-revision A). Both revisions end ``SIGNOFF PASS`` at both levels with the
-release bars in the release 1.2 run (commit baa733e); revision B's top
-has revision A's layout and gives the same setup and hold as revision A's top (+62.0 ps at SS, +5.7 ps at FF). Scan chain 2 of the partition grows by ECO 2's three
-flip-flops, to 1,371. These figures are release 1.2's.
++124.5 ps at SS after ECO 2 with the sign-off's parasitics (+126.2 ps in
+revision A). In the release 1.3 sign-off (commit 89b31c8) the partition of
+each revision and revision A's top end ``SIGNOFF PASS`` with the release
+bars, and revision B's top ends SIGNOFF PASS as well. Revision B's top has revision A's
+top layout and gives the same setup and hold as revision A's top (+43.6 ps
+at SS, +8.0 ps at FF, estimates). Scan chain 3 of the partition grows by
+ECO 2's three flip-flops, to 1,371 (2,041 at the top).
 
 7. Open items
 =============
 
-The figures of sections 4 to 6 are release 1.2's. The top's slack, power
+The figures of sections 4 to 6 are release 1.3's, from its sign-off on
+commit 89b31c8 and the own checks of its layouts. The top's slack, power
 and drop rest on the SRAM macros' typical views with the bound of the
-design specification, section 9.3, and are estimates. Release 1.3, which
-corrects the reset assertion and the SRAM bound, has been laid out but
-not yet signed off (its run record). Every item still open stands in the
-project's pending list with its figure and cause: the global-route
-overflow, the SRAM clock arrival and the partition's hold buffers.
+design specification, section 9.3, and are estimates. Every item still
+open stands in the project's pending list with its figure and cause: the
+global-route overflow, the SRAM clock arrival and the partition's hold
+buffers.
 
 The SS, TT and FF parasitics of the views are one file, since the
 sign-off extraction has one process corner.

@@ -68,6 +68,10 @@ release 1.2, B     baa733e     top        sign-off      +62.0     0       +5.7  
 SRAM delay step    4598ae7     top        timing        +50.8     0       +5.7   19        -     -       ``power_1_2.rst``
 release 1.3, A     d1a82c1     txu_front  sign-off      +26.7     0       +6.1   3         0     8,559   ``release_1_3.rst``
 release 1.3, A     d1a82c1     top        partial       +43.6     0       +8.0   52        -     -       ``release_1_3.rst``
+release 1.3, A     89b31c8     txu_front  sign-off      +26.7     0       +6.1   3         0     8,559   ``release_1_3.rst``
+release 1.3, B     89b31c8     txu_front  sign-off      +26.6     0       +6.1   3         0     8,581   ``release_1_3.rst``
+release 1.3, A     89b31c8     top        sign-off      +43.6     0       +8.0   52        0     14,760  ``release_1_3.rst``
+release 1.3, B     89b31c8     top        sign-off      +43.6     0       +8.0   52        0     14,760  ``release_1_3.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs

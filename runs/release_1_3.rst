@@ -33,9 +33,25 @@ layouts of revision A are the same files as in the stopped run on
 4752d3c (their final DEFs compare equal).
 
 After it, ``signoff run CONFIG --only routing --record`` wrote the new
-wire lengths of the three partitions into ``runs/signoff.csv``, and a
-partial run of revision A's top (``--only slack,electrical,clocks,power,ir,equiv``)
-gave its timing and drop. The next release run starts from these.
+wire lengths of the three partitions into ``runs/signoff.csv`` (commit
+ab65c98), and a partial run of revision A's top (``--only
+slack,electrical,clocks,power,ir,equiv``) gave its timing and drop.
+
+The release sign-off then ran on commit 89b31c8 in the same clone, on the
+layouts of the run above. Between d1a82c1 and 89b31c8 only the README,
+documents, run records, ``signoff/pending`` and ``tests/signoff.sh``
+changed (``git diff --stat``), none of them an input of a layout stage,
+and the layouts were not made again from an empty ``build/``. A
+``--only routing,power,record`` run of revision B's top on these layouts
+first showed its wire length (1,334,200 um) and power (132.47 mW) within
+the 2% of the record. Each release configuration then ran whole with
+``--release``: the two partitions side by side with 7 jobs each (37
+minutes), then revision A's top with 12 jobs (89 minutes), then revision
+B's top with 12 jobs. ECO 1 alone's partition and top, which carry the
+open rows of the locked testbench, were not run on 89b31c8. The own checks
+that read a top's sign-off run (power groups, flat timing and the views)
+were run again after it; the others are those of the run on d1a82c1
+(section 7).
 
 2. Reset assertion
 ==================
@@ -126,17 +142,21 @@ the release run's netlists and parasitics (``make flat-timing``, which
 reports them by class since commit 3c44d7c), are given in the following
 table, in ps.
 
-Flat timing with the SRAM classes ran on the flow's parasitics of the
-same layout of revision A (``FLAT_SOURCE=flow``, commit 3c44d7c); the
-release run's own ``flat_timing_a`` step passed on the sign-off
-parasitics (commit d1a82c1, which does not yet split the SRAM classes).
+Flat timing ran on the sign-off parasitics of revision A in the run on
+d1a82c1 (``flat_timing_a``) and again after revision A's top sign-off on
+89b31c8 (``make flat-timing``), with equal figures, and before that on the
+flow's parasitics of the same layout (``FLAT_SOURCE=flow``).
 
-=====================================  ===========  ===========
-Path class                             Setup, SS    Hold, FF
-=====================================  ===========  ===========
-SRAM macro to register                 +51.8        +116.6
-register or port to SRAM macro         +74.0        +22.7
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========
+Path class                             Setup, SS    Hold, FF     Setup, SS    Hold, FF
+                                       sign-off     sign-off     flow         flow
+=====================================  ===========  ===========  ===========  ===========
+SRAM macro to register                 +51.5        +118.0       +51.8        +116.6
+register or port to SRAM macro         +82.5        +20.2        +74.0        +22.7
+=====================================  ===========  ===========  ===========  ===========
+
+Inside the partition, flat timing reads hold 0.1 ps worse at SS and 0.1 ps
+better at FF than the partition's own sign-off.
 
 Every figure that rests on the SRAM views is an estimate.
 
@@ -174,40 +194,48 @@ run.
 5. Verdicts
 ===========
 
-No configuration has a whole sign-off run in this release run. The
-results per configuration are given in the following table.
+The release sign-off on commit 89b31c8 ended as given in the following
+table; the last line of each run is quoted below it.
 
-=========================  ============================================================
-Configuration              Result of the run on d1a82c1
-=========================  ============================================================
-``txu_front``              every check passed but ``record`` (26 passed)
-``txu_front_rev_b``        every check passed but ``record`` (27 passed)
-``txu_front_eco1``         ``record`` failed; bench, coverage, mutants and gatesim open
-                           as in release 1.2 (23 passed)
-``bayfield_txu``           killed for memory after 792 s; partial run afterwards:
-                           equiv, electrical, slack, power and drop passed
-``bayfield_txu_rev_b``     stopped with the script; 21 checks passed before, among
-                           them equiv, bench, gatesim (24 of 24), slack, electrical,
-                           lvs, macros, power, routing and drop, none failed
-``bayfield_txu_rev_a1``    not run
-=========================  ============================================================
+=========================  ============================  ==========  ===========
+Configuration              Verdict (``--release``)       Passed      Time, s
+=========================  ============================  ==========  ===========
+``txu_front``              SIGNOFF PASS                  27          2,089
+``txu_front_rev_b``        SIGNOFF PASS                  28          2,198
+``bayfield_txu``           SIGNOFF PASS                  30          5,333
+``bayfield_txu_rev_b``     SIGNOFF PASS                   30          5,560
+=========================  ============================  ==========  ===========
+
+::
+
+    SIGNOFF PASS txu_front: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS txu_front_rev_b: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS bayfield_txu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bayfield_txu_rev_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+In the run on d1a82c1 no configuration had a whole sign-off run: the
+partitions passed every check but ``record``, revision A's top was killed
+for memory after 792 s, revision B's top was stopped with the script after
+21 checks had passed and none had failed, and ECO 1 alone's partition
+failed ``record`` with its four testbench rows open as in release 1.2.
 
 6. Figures
 ==========
 
-Slack is in ps, from each run's timing reports; the top's figures are
-estimates (section 3).
+Slack is in ps, from the ``report.json`` of each sign-off run on 89b31c8;
+the top's figures are estimates (section 3).
 
-===========================  ===============  =========================  =========================  =========================
-Figure                       Limit            Front A                    Front B                    Top A and B
-===========================  ===============  =========================  =========================  =========================
-setup, SS / TT / FF          at least 0       +26.7 / +252.4 / +293.1    +26.6 / +252.4 / +293.2    +43.6 / +147.5 / +199.2
-hold, SS / TT / FF           at least 0       +18.2 / +13.0 / +6.1       +18.2 / +13.5 / +6.1       +18.2 / +13.3 / +8.0
-shift setup, SS              at least 0       +5,632.5                   +5,632.1                   +5,465.6
-static IR drop, worst net    0.5%, 2.5%       0.074%                     0.075%                     1.23% (VDD)
-power, TT, mW                .                12.97                      13.13                      .
-hold buffers                 2,053 / 7,103    2,750 (open)               .                          4,899
-===========================  ===============  =========================  =========================  =========================
+=========================  ==============  =======================  =======================  =======================  =======================
+Figure                     Limit           Front A                  Front B                  Top A                    Top B
+=========================  ==============  =======================  =======================  =======================  =======================
+setup, SS / TT / FF        at least 0      +26.7 / +252.4 / +293.1  +26.6 / +252.4 / +293.2  +43.6 / +147.5 / +199.2  +43.6 / +147.5 / +199.2
+hold, SS / TT / FF         at least 0      +18.2 / +13.0 / +6.1     +18.2 / +13.5 / +6.1     +18.2 / +13.3 / +8.0     +18.2 / +13.3 / +8.0
+shift setup, SS            at least 0      +5,632.5                 +5,632.1                 +5,465.6                 +5,465.6
+static IR drop, worst net  0.5%, 2.5%      0.074%                   0.075%                   1.23%                    1.23%
+power on the workload, TT  150 mW (top)    12.97 mW                 13.13 mW                 132.02 mW                132.47 mW
+routed wire length, um     .               350,820                  353,115                  1,334,221                1,334,221
+hold buffers               2,053 / 7,103   2,750 (open)             .                        4,899                    .
+=========================  ==============  =======================  =======================  =======================  =======================
 
 The ECOs against revision A's new routed partition: ECO 1 adds 94 and
 removes 23 instances (0.20%), ECO 2 adds 169 and removes 18 (0.32%,
@@ -218,25 +246,44 @@ keeps +126.2 ps at SS in revision A and +124.5 ps in revision B.
 7. Own checks and step times
 ============================
 
-Every own-check step of the run that ended passed: layouts, hold buffer
-count, clock report, ECO equivalence, scan flush (16 of 16 at the top and
-8 of 8 in the partition, both revisions), the four-state reset check on
-RTL and netlists of both revisions, the SRAM gate checks and their bad
-copy, gate timing (data gates +116.4 ps setup at SS and +173.3 ps hold at
-FF, tag gates +394.6 and +108.4), the gating benches, the select loop,
-hit latency on revision A (36 of 36), flat timing and the views of
-revision A. Revision B's hit-latency bench was stopped with the script.
-The floorplan check (14 of 14) and the SLVT shares (partition 2.8%,
-revision B 3.1%, top 9.6%) were run by hand on the run's layouts.
+Every own-check step of the run on d1a82c1 that ended passed: layouts,
+hold buffer count, clock report, ECO equivalence, scan flush (16 of 16 at
+the top and 8 of 8 in the partition, both revisions), the four-state reset
+check on RTL and netlists of both revisions, the SRAM gate checks and
+their bad copy, gate timing (data gates +116.4 ps setup at SS and +173.3
+ps hold at FF, tag gates +394.6 and +108.4), the gating benches, the
+select loop, hit latency on revision A (36 of 36), flat timing and the
+views of revision A. The floorplan check (14 of 14) and the SLVT shares
+(partition 2.8%, revision B 3.1%, top 9.6%) were run by hand on the run's
+layouts.
+
+After the sign-off runs on 89b31c8, the steps that read them ran again in
+the same clone: ``make select-loop`` on both partitions (+126.2 ps and
++124.5 ps at SS), ``make power-groups`` (pass; 132.02 mW, of which the SRAMs
+100.60 mW and the data macros' own Liberty power 12.63 mW), ``make
+flat-timing`` (pass, section 3) and ``make views REVISION=a`` with ``make views-bad REVISION=a`` (pass). ``make hit-latency-rev-b``, stopped in the run on d1a82c1, ran whole: 36 of 36 runs pass on revision B's RTL, synthesized and final netlists, with 6 cycles in every timed beat (2,876 s).
+
+After revision B's top sign-off on 89b31c8, ``make power-groups`` on it
+passed (132.47 mW; the data macros' own Liberty power 12.72 mW), ``make
+flat-timing`` on both of its runs passed with the same SRAM figures as
+revision A (reads +51.5 ps setup at SS and +118.0 ps hold at FF, inputs
++82.5 and +20.2 ps) and hold inside the partition +6.1 ps at FF, and
+``make views REVISION=b`` with ``make views-bad REVISION=b`` passed.
+
+A new own check, ``make commit-order`` (commit a14eabf), writes a
+descriptor's size while quads are in the partition's level-of-detail
+pipeline and compares every quad's level-of-detail output with a copy of
+the partition that was drained before the write. It passes on revisions A
+and B, and its bad copy, ``make commit-order-bad``, fails on the change
+of the partition's surviving mutant 91 (the unit's busy flag without its
+pipeline stages): quads 22 to 26 take the new base. Both run in CI.
 
 8. Open
 =======
 
-* A release run of one commit: the next run starts from the recorded
-  wire lengths and runs the tops one at a time again, since two at once
-  ran out of memory.
 * The partition's hold buffers: 2,750 against 2,053 (``signoff/pending``).
 * The SRAM clock arrival: 15 of 20 within 10 ps at SS, five data banks
   10.3 to 29.8 ps late (``signoff/pending``).
 * Global-route overflow: 3 edges in the partition, 52 at the top.
-* ECO 1 alone: the locked testbench rows, as in release 1.2.
+* ECO 1 alone: the locked testbench rows, as in release 1.2; its partition
+  and top were not run on 89b31c8.
