@@ -18,6 +18,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+# Each reset clears its synchronizer asynchronously, and rst_n also clears the
+# partition's reset register behind it; the registers behind them reset
+# synchronously from the first edge of their clock at which the reset is low.
+# The timer carries a path from a register's clear or preset to its output
+# only with these arcs enabled, so the assertion is timed from the reset port
+# like any other input, within the port's budget (specification, section 9).
+set ::sta_preset_clear_arcs_enabled 1
+
+# ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay

@@ -19,6 +19,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+# rst_n clears the partition's reset register asynchronously, and the
+# registers behind it reset synchronously from the first edge of clk at which
+# rst_n is low. The timer carries a path from a register's clear or preset to
+# its output only with these arcs enabled, so the assertion is timed from the
+# reset port like any other input, within the port's budget (specification,
+# section 9).
+set ::sta_preset_clear_arcs_enabled 1
+
+# ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
