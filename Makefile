@@ -656,6 +656,7 @@ FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= SS TT FF
 FLAT_PERIOD_SCALE ?= 1
 FLAT_PATHS        ?= 10
+FLAT_SDC_DIR      ?= constraints
 FLAT_ESTIMATE     := $(BUILD)/flat_timing/estimate
 FLAT_TOP_DB       ?= $(lastword $(wildcard $(TOP)/4_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_route.odb))
 
@@ -707,7 +708,7 @@ flat-timing: $(FLAT_SEQ_LIBS) $(FLAT_INPUTS)
 	  --out $(FLAT_DIR) --period-scale $(FLAT_PERIOD_SCALE) --paths $(FLAT_PATHS) \
 	  --top bayfield_txu --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --block-instance u_front --block-netlist $(FLAT_FRONT_NETLIST) --block-spef $(FLAT_FRONT_SPEF) \
-	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/bayfield_txu.$(mode).sdc) \
+	  $(foreach mode,$(FLAT_MODES),--mode $(mode)=$(FLAT_SDC_DIR)/bayfield_txu.$(mode).sdc) \
 	  --corners $(FLAT_CORNERS) --libs $(FLAT_LIBS) \
 	  --top-signoff $(FLAT_TOP_RUN)/report.json --block-signoff $(FLAT_FRONT_RUN)/report.json
 

@@ -14,6 +14,8 @@ from pathlib import Path
 
 SIDES = {"max": "setup", "min": "hold"}
 CLASSES = {
+    "reset_core_assert": "assertion of rst_n through the clears",
+    "reset_axi_assert": "assertion of axi_rst_n through the clears",
     "top_to_block": "top register to partition register",
     "block_to_top": "partition register to top register",
     "inside_block": "inside the partition",
@@ -22,6 +24,7 @@ CLASSES = {
     "sram_reads": "SRAM macro to register",
     "sram_inputs": "register or port to SRAM macro",
 }
+RESET_CLASSES = ("reset_core_assert", "reset_axi_assert")
 DONE = "flat_timing: session complete"
 
 
@@ -205,11 +208,11 @@ def report(args, results, top_figures, block_figures):
         lines.append(f"The partition's own sign-off figures were not found ({args.block_signoff}).")
     lines.append("")
 
-    lines.append("4. Worst paths across the partition boundary and through the SRAM macros,")
-    lines.append("   over every mode and corner")
+    lines.append("4. Worst paths across the partition boundary, through the SRAM macros and from")
+    lines.append("   each reset through its clears, over every mode and corner")
     lines.append("")
     for name in ("top_to_block", "block_to_top", "ports_to_block", "block_to_ports",
-                 "sram_reads", "sram_inputs"):
+                 "sram_reads", "sram_inputs", *RESET_CLASSES):
         for side, check in SIDES.items():
             found = [(result[f"{name}_{side}"], result) for result in done if result[f"{name}_{side}"]]
             if not found:
@@ -255,6 +258,13 @@ def main():
         for key in ("setup_wns", "hold_wns"):
             if result[key] < 0:
                 failures.append(f"{where}: {key} {result[key]:.1f} ps")
+        # The assertion of each reset is timed through the registers' clears
+        # only with the timer's preset and clear arcs enabled; a session that
+        # finds no such path has not timed it.
+        for name in RESET_CLASSES:
+            for side, check in SIDES.items():
+                if result[f"{name}_{side}"] is None:
+                    failures.append(f"{where}: {name} {check}: no path")
 
     lines = report(args, results, signoff_figures(args.top_signoff), signoff_figures(args.block_signoff))
     lines.append("")

@@ -90,7 +90,35 @@ if {[catch {
     }
     if {![llength $inside]} { error "no register inside $instance" }
 
-    set classes [dict create \
+    # Reset assertion: each reset port drives the clears of its synchronizer,
+    # and the timer passes from a clear to the register's output only with
+    # its preset and clear arcs enabled, which the constraints do. Each class
+    # runs from the port through the outputs of the registers whose clear or
+    # preset the port reaches, and on to the registers, clock-gate enables
+    # and ports that the reset acts on, the partition's own reset register
+    # and the registers behind it included. The clears that a port reaches
+    # are the endpoints of its recovery checks.
+    set async_pins [all_registers -async_pins]
+    set reset_classes {}
+    foreach {class port} {reset_core_assert rst_n reset_axi_assert axi_rst_n} {
+        set recovery $session/${class}_recovery.json
+        report_checks -path_delay max -from [get_ports $port] -to $async_pins \
+            -group_path_count 1000 -endpoint_path_count 1 -format json > $recovery
+        set stream [open $recovery]
+        set text [read $stream]
+        close $stream
+        set outputs {}
+        foreach {match pin} [regexp -all -inline {"endpoint": *"([^"]+)"} $text] {
+            foreach output [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] \
+                                -filter "direction == output"] {
+                lappend outputs $output
+            }
+        }
+        if {![llength $outputs]} { error "$port reaches no register clear or preset" }
+        lappend reset_classes $class [list -from [get_ports $port] -through $outputs]
+    }
+
+    set classes [dict create {*}$reset_classes \
         top_to_block    [list -from $outside      -to $inside] \
         block_to_top    [list -from $inside       -to $outside] \
         inside_block    [list -from $inside       -to $inside] \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# flat_timing_bad.sh : flat timing must reject three bad inputs
+# flat_timing_bad.sh : flat timing must reject four bad inputs
 # ============================================================================
 #
 # Usage: tests/flat_timing_bad.sh DIR PARTITION_NETLIST PARTITION_SPEF
@@ -66,6 +66,23 @@ expect_failure missing_spef "$dir/spef/FF.spef"
 sed '0,/^module txu_front /s//module txu_front_renamed /' "$netlist" > "$dir/txu_front.v"
 run_case session_error FLAT_FRONT_NETLIST="$dir/txu_front.v" FLAT_MODES=func FLAT_CORNERS=SS
 expect_failure session_error "cells without a timing view: txu_front"
+
+# ----------------------------------------------------------------------------
+# Constraints that leave the reset assertion untimed
+# ----------------------------------------------------------------------------
+# Without the timer's preset and clear arcs no path passes a register's clear,
+# so neither reset's assertion class finds a path, in either mode.
+mkdir -p "$dir/constraints"
+for mode in func shift; do
+    cp constraints/bayfield_txu.$mode.sdc "$dir/constraints/"
+done
+cp constraints/bayfield_txu.sdc "$dir/constraints/"
+sed -i '/sta_preset_clear_arcs_enabled/d' "$dir"/constraints/*.sdc
+run_case no_clear_arcs FLAT_SDC_DIR="$dir/constraints" FLAT_CORNERS="SS FF"
+for where in "func SS" "func FF" "shift SS" "shift FF"; do
+    expect_failure no_clear_arcs "$where: reset_core_assert setup: no path"
+    expect_failure no_clear_arcs "$where: reset_axi_assert hold: no path"
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
