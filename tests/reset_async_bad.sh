@@ -1,30 +1,39 @@
 #!/usr/bin/env bash
 # ============================================================================
-# reset_async_bad.sh : reset check must reject a synchronous clear
+# reset_async_bad.sh : reset check must reject two synchronizers that are
+#                      too slow to assert
 # ============================================================================
 #
 # Usage: tests/reset_async_bad.sh DIR
 #
-# In a copy of the RTL the second flop of the reset synchronizer loses its
-# asynchronous clear and only takes the first flop's value at clock edges.
-# The test passes only when the check fails and names s_axi_rvalid or
-# s_axi_bvalid, which then stay high until the next edge of axi_clk.
+# Each case runs make reset-async on a patched copy of the RTL and passes
+# only when the check fails with the message that the case names.
+#
+#   second_sync  the synchronizer's second flop loses its asynchronous clear
+#                and only takes the first flop's value at clock edges, so
+#                s_axi_rvalid and s_axi_bvalid stay high until the next edge
+#                of axi_clk
+#   both_sync    both flops lose their asynchronous clear, so the AXI
+#                readies are still high after the first edge of axi_clk at
+#                which axi_rst_n is low
 set -u
 cd "$(dirname "$0")/.."
 
 dir=$1
-rm -rf "$dir/source"
-mkdir -p "$dir/source"
-cp rtl/*.sv "$dir/source/"
+passed=0
+failed=0
+rm -rf "$dir"
+mkdir -p "$dir"
 
-# ----------------------------------------------------------------------------
-# Patch
-# ----------------------------------------------------------------------------
-python3 - "$dir/source/txu_reset_sync.sv" <<'PATCH' || exit 1
+# $1 case; the patch reads the case from argv
+patch_copy() {
+    mkdir -p "$dir/$1/source"
+    cp rtl/*.sv "$dir/$1/source/"
+    python3 - "$dir/$1/source/txu_reset_sync.sv" "$1" <<'PATCH'
 import re
 import sys
 
-path = sys.argv[1]
+path, case = sys.argv[1], sys.argv[2]
 text = open(path).read()
 block = re.search(
     r"always_ff @\(posedge clk or negedge rst_n\) begin\n"
@@ -38,7 +47,8 @@ block = re.search(
     r"\s*end\n", text)
 if not block:
     sys.exit("reset_async_bad: no two-flop synchronizer in txu_reset_sync.sv")
-split = """always_ff @(posedge clk or negedge rst_n) begin
+if case == "second_sync":
+    new = """always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       first_stage <= 1'b0;
     else
@@ -48,26 +58,44 @@ split = """always_ff @(posedge clk or negedge rst_n) begin
   always_ff @(posedge clk)
     rst_n_sync <= first_stage;
 """
-text = text[:block.start()] + split + text[block.end():]
+else:
+    new = """always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    rst_n_sync  <= first_stage;
+  end
+"""
+text = text[:block.start()] + new + text[block.end():]
 open(path, "w").write(text)
-print("reset_async_bad: asynchronous clear of rst_n_sync removed from txu_reset_sync.sv")
+print(f"reset_async_bad: {case} patched into txu_reset_sync.sv")
 PATCH
+}
 
-# ----------------------------------------------------------------------------
-# Check
-# ----------------------------------------------------------------------------
-"${MAKE:-make}" --no-print-directory reset-async \
-  RESET_ASYNC_RTL="$(ls "$dir"/source/*.sv | tr '\n' ' ')" RESET_ASYNC_DIR="$dir/run"
-status=$?
-log=$dir/run/rtl/sim.log
+# $1 case, $2 pattern that the failing run's log must hold
+run_case() {
+    local case=$1 pattern=$2
+    if ! patch_copy "$case"; then
+        echo "FAIL reset_async_bad: $case could not be patched"
+        failed=$((failed + 1))
+        return
+    fi
+    "${MAKE:-make}" --no-print-directory reset-async \
+      RESET_ASYNC_RTL="$(ls "$dir/$case"/source/*.sv | tr '\n' ' ')" RESET_ASYNC_DIR="$dir/$case/run" \
+      > "$dir/$case.log" 2>&1
+    local status=$?
+    local log=$dir/$case/run/rtl/sim.log
+    if [ "$status" -ne 0 ] && grep -Eq "$pattern" "$log"; then
+        echo "PASS reset_async_bad: $case caught"
+        grep -E "$pattern" "$log" | head -3 | sed 's/^/  /'
+        passed=$((passed + 1))
+    else
+        echo "FAIL reset_async_bad: $case, make ended with $status, see $dir/$case.log"
+        grep 'reset_async: ' "$log" 2>/dev/null | head -5 | sed 's/^/  /'
+        failed=$((failed + 1))
+    fi
+}
 
-if [ "$status" -ne 0 ] && grep -q 'reset_async: s_axi_[rb]valid is 1' "$log"; then
-  echo "PASS reset_async_bad: synchronous clear caught"
-  grep 'reset_async: ' "$log" | sed 's/^/  /'
-  echo "1 passed, 0 failed"
-  exit 0
-fi
-echo "FAIL reset_async_bad: make ended with $status"
-grep 'reset_async: ' "$log" 2>/dev/null | sed 's/^/  /'
-echo "0 passed, 1 failed"
-exit 1
+run_case second_sync 'reset_async: s_axi_[rb]valid is 1 .*100 ps after axi_rst_n fell'
+run_case both_sync   'reset_async: s_axi_(aw|ar|w)ready is 1 .*after an axi_clk edge with axi_rst_n low'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -121,6 +121,22 @@ module reset_async_tb;
     end
   endtask
 
+  // Every s_axi_*ready and s_axi_*valid output is low from the first edge of
+  // axi_clk at which axi_rst_n is low (interface specification, section 4),
+  // judged 250 ps after each rising edge of axi_clk at which axi_rst_n is
+  // low. The constraints time the path from axi_rst_n to these outputs to
+  // their output budget after that edge, and ask no more of it.
+  always @(posedge axi_clk) begin
+    if (axi_rst_n === 1'b0) begin
+      #0.25;
+      expect_low("s_axi_awready", s_axi_awready, "after an axi_clk edge with axi_rst_n low");
+      expect_low("s_axi_wready",  s_axi_wready,  "after an axi_clk edge with axi_rst_n low");
+      expect_low("s_axi_arready", s_axi_arready, "after an axi_clk edge with axi_rst_n low");
+      expect_low("s_axi_bvalid",  s_axi_bvalid,  "after an axi_clk edge with axi_rst_n low");
+      expect_low("s_axi_rvalid",  s_axi_rvalid,  "after an axi_clk edge with axi_rst_n low");
+    end
+  end
+
   // --------------------------------------------------------------------------
   // AXI accesses
   // --------------------------------------------------------------------------
@@ -209,6 +225,13 @@ module reset_async_tb;
     #0.1 expect_low("s_axi_bvalid", s_axi_bvalid, "100 ps after axi_rst_n fell");
     release_axi_reset;
     s_axi_bready = 1'b1;
+
+    // AXI reset while the slave is idle and offers its readies
+    mid_axi_cycle;
+    expect_offered("s_axi_arready", s_axi_arready);
+    expect_offered("s_axi_awready", s_axi_awready);
+    axi_rst_n = 1'b0;
+    release_axi_reset;
 
     // Core reset while idle
     @(negedge clk);
