@@ -712,6 +712,52 @@ flat-timing: $(FLAT_SEQ_LIBS) $(FLAT_INPUTS)
 	  --corners $(FLAT_CORNERS) --libs $(FLAT_LIBS) \
 	  --top-signoff $(FLAT_TOP_RUN)/report.json --block-signoff $(FLAT_FRONT_RUN)/report.json
 
+# The assertion of each reset through its clears, on one level alone: the
+# partition's sign-off run by default. Every mode and corner must find a
+# path for each port, or the check fails.
+RESET_TIMING_RUN     ?= $(BUILD)/signoff/txu_front
+RESET_TIMING_TOP     ?= txu_front
+RESET_TIMING_PORTS   ?= rst_n
+RESET_TIMING_DIR     ?= $(BUILD)/reset_timing
+RESET_TIMING_MODES   ?= func shift
+RESET_TIMING_CORNERS ?= SS FF
+RESET_TIMING_SDC_DIR ?= constraints
+RESET_ROLES          := SS=slow TT=typical FF=fast
+
+.PHONY: reset-timing
+reset-timing: $(FLAT_SEQ_LIBS)
+	rm -rf $(RESET_TIMING_DIR)
+	@set -e; for mode in $(RESET_TIMING_MODES); do for corner in $(RESET_TIMING_CORNERS); do \
+	  dir=$(RESET_TIMING_DIR)/$$mode/$$corner; mkdir -p $$dir; \
+	  role=$$(echo '$(RESET_ROLES)' | tr ' ' '\n' | sed -n "s/^$$corner=//p"); \
+	  RESET_LIBS="$$(echo '$(FLAT_LIBS)' | sed "s/%/$$corner/g")" RESET_NETLIST=$(RESET_TIMING_RUN)/layout/final.v \
+	    RESET_TOP=$(RESET_TIMING_TOP) RESET_SPEF=$(RESET_TIMING_RUN)/parasitics/$$corner.spef \
+	    RESET_SDC=$(RESET_TIMING_SDC_DIR)/$(RESET_TIMING_TOP).$$mode.sdc RESET_PORTS='$(RESET_TIMING_PORTS)' \
+	    RESET_ROLE=$$role RESET_DIR=$$dir $(FLAT_TIMER) scripts/reset_timing.tcl > $$dir/session.log 2>&1 || true; \
+	  sed -n "s/^reset_timing: /$$mode $$corner: /p" $$dir/session.log | tee -a $(RESET_TIMING_DIR)/summary.txt; \
+	done; done
+	@if grep -q 'no path\|error' $(RESET_TIMING_DIR)/summary.txt \
+	   || [ $$(grep -c 'session complete' $(RESET_TIMING_DIR)/summary.txt) -ne \
+	        $$(( $(words $(RESET_TIMING_MODES)) * $(words $(RESET_TIMING_CORNERS)) )) ]; then \
+	  echo "reset timing: FAIL"; exit 1; fi
+	@if grep -q ' -[0-9.]* ps to' $(RESET_TIMING_DIR)/summary.txt; then echo "reset timing: FAIL, negative slack"; exit 1; fi
+	@echo "reset timing: PASS"
+
+# The same check on a copy of the partition's constraints without the
+# timer's clear arcs must fail with no path in every mode and corner.
+.PHONY: reset-timing-bad
+reset-timing-bad:
+	rm -rf $(RESET_TIMING_DIR)_bad
+	mkdir -p $(RESET_TIMING_DIR)_bad/constraints
+	cp constraints/txu_front.sdc constraints/txu_front.func.sdc constraints/txu_front.shift.sdc \
+	  $(RESET_TIMING_DIR)_bad/constraints/
+	sed -i '/sta_preset_clear_arcs_enabled/d' $(RESET_TIMING_DIR)_bad/constraints/*.sdc
+	! $(MAKE) --no-print-directory reset-timing RESET_TIMING_DIR=$(RESET_TIMING_DIR)_bad/run \
+	  RESET_TIMING_SDC_DIR=$(RESET_TIMING_DIR)_bad/constraints > $(RESET_TIMING_DIR)_bad/run.log 2>&1
+	test $$(grep -c 'rst_n .* no path' $(RESET_TIMING_DIR)_bad/run/summary.txt) -eq \
+	  $$(( 2 * $(words $(RESET_TIMING_MODES)) * $(words $(RESET_TIMING_CORNERS)) ))
+	@echo "reset timing bad: the constraints without clear arcs were rejected, no path in every session"
+
 # The select loop alone, from the partition's sign-off at SS
 LOOP_RUN   ?= $(BUILD)/signoff/txu_front
 LOOP_CELLS := u_sched.head_* u_sched.select_* u_sched.pending_q* u_sched.occupied_q*
