@@ -14,10 +14,6 @@
 #
 #   ports                   top budget          partition budget
 #   quad_*                  400 ps              400 + 50 = 450 ps
-#   rst_n                   50% = 500 ps        500 + 100 + 50 = 650 ps
-#                           and the top
-#                           synchronizer's
-#                           clear, 100 ps
 #   all other ports         50% = 500 ps        500 + 50 = 550 ps
 #   every port, shift       40% = 4000 ps       4000 + 50 = 4050 ps
 #
@@ -37,17 +33,6 @@ set segment  50
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Reset assertion
-# ----------------------------------------------------------------------------
-# rst_n clears the partition's reset register asynchronously, and the
-# registers behind it reset synchronously from the first edge of clk at which
-# rst_n is low. The timer carries a path from a register's clear or preset to
-# its output only with these arcs enabled, so the assertion is timed from the
-# reset port like any other input, within the port's budget (specification,
-# section 9).
-set ::sta_preset_clear_arcs_enabled 1
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -114,18 +99,9 @@ set_output_delay {*}$core -min 0     $inval_out
 # ----------------------------------------------------------------------------
 # Reset and scan
 # ----------------------------------------------------------------------------
-set test_in  [get_ports {scan_en scan_in[*]}]
+set test_in  [get_ports {rst_n scan_en scan_in[*]}]
 set test_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$core -max $half $test_in
 set_input_delay  {*}$core -min 0     $test_in
 set_output_delay {*}$core -max $half $test_out
 set_output_delay {*}$core -min 0     $test_out
-
-# rst_n asserts asynchronously at the top: the top's reset port, within its
-# budget of half a period, clears the top's synchronizer, whose output reaches
-# this pin. The pin therefore takes the top's 500 ps, 100 ps for the
-# synchronizer's clear to its buffered output at SS, and the segment. The
-# release comes from the synchronizer's flip-flop within the same budget.
-set reset_budget [expr {0.5 * $period + 100 + $segment}]
-set_input_delay  {*}$core -max $reset_budget [get_ports rst_n]
-set_input_delay  {*}$core -min 0             [get_ports rst_n]

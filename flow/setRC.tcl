@@ -11,8 +11,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Clock wires run on M5 and above, not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
-
-# The reset assertion is timed through the registers' clears and presets in
-# every stage, as the constraints time it (specification, section 9). The
-# constraints written between stages do not carry this setting.
-set ::sta_preset_clear_arcs_enabled 1

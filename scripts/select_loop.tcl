@@ -5,7 +5,9 @@
 # The partition's routed netlist with one corner's sign-off parasitics and
 # the func constraints. The loop's registers are those that the flow
 # repairs against its reserve (RESERVE_CELLS of flow/txu_front/cts.mk).
-# Fails when no endpoint matches or a cell has no timing view.
+# Paths start at registers: the assertion of rst_n into the same registers
+# is the reset timing's (make reset-timing), not the loop's. Fails when no
+# endpoint matches or a cell has no timing view.
 
 if {[catch {
     foreach library $::env(LOOP_LIBS) { read_liberty $library }
@@ -34,8 +36,8 @@ if {[catch {
     if {![llength $pins]} { error "no select-loop register matches $::env(LOOP_CELLS)" }
     puts "select loop: [llength $pins] register inputs"
 
-    report_checks -path_delay max -to $pins -format full_clock_expanded -digits 1
-    set slack [get_property [lindex [find_timing_paths -path_delay max -to $pins] 0] slack]
+    report_checks -path_delay max -from [all_registers] -to $pins -format full_clock_expanded -digits 1
+    set slack [get_property [lindex [find_timing_paths -path_delay max -from [all_registers] -to $pins] 0] slack]
     puts [format "select loop: worst setup slack %.1f ps" $slack]
 } error]} {
     puts "select loop: $error"
