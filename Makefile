@@ -714,7 +714,9 @@ flat-timing: $(FLAT_SEQ_LIBS) $(FLAT_INPUTS)
 
 # The assertion of each reset through its clears, on one level alone: the
 # partition's sign-off run by default. Every mode and corner must find a
-# path for each port, or the check fails.
+# path for each port, or the check fails. For the top, RESET_TIMING_LIBS
+# adds the partition's timing view of the corner, which carries no path
+# through the partition's reset flip-flop's clear.
 RESET_TIMING_RUN     ?= $(BUILD)/signoff/txu_front
 RESET_TIMING_TOP     ?= txu_front
 RESET_TIMING_PORTS   ?= rst_n
@@ -722,6 +724,7 @@ RESET_TIMING_DIR     ?= $(BUILD)/reset_timing
 RESET_TIMING_MODES   ?= func shift
 RESET_TIMING_CORNERS ?= SS FF
 RESET_TIMING_SDC_DIR ?= constraints
+RESET_TIMING_LIBS    ?= $(FLAT_LIBS)
 RESET_ROLES          := SS=slow TT=typical FF=fast
 
 .PHONY: reset-timing
@@ -730,7 +733,7 @@ reset-timing: $(FLAT_SEQ_LIBS)
 	@set -e; for mode in $(RESET_TIMING_MODES); do for corner in $(RESET_TIMING_CORNERS); do \
 	  dir=$(RESET_TIMING_DIR)/$$mode/$$corner; mkdir -p $$dir; \
 	  role=$$(echo '$(RESET_ROLES)' | tr ' ' '\n' | sed -n "s/^$$corner=//p"); \
-	  RESET_LIBS="$$(echo '$(FLAT_LIBS)' | sed "s/%/$$corner/g")" RESET_NETLIST=$(RESET_TIMING_RUN)/layout/final.v \
+	  RESET_LIBS="$$(echo '$(RESET_TIMING_LIBS)' | sed "s/%/$$corner/g")" RESET_NETLIST=$(RESET_TIMING_RUN)/layout/final.v \
 	    RESET_TOP=$(RESET_TIMING_TOP) RESET_SPEF=$(RESET_TIMING_RUN)/parasitics/$$corner.spef \
 	    RESET_SDC=$(RESET_TIMING_SDC_DIR)/$(RESET_TIMING_TOP).$$mode.sdc RESET_PORTS='$(RESET_TIMING_PORTS)' \
 	    RESET_ROLE=$$role RESET_DIR=$$dir $(FLAT_TIMER) scripts/reset_timing.tcl > $$dir/session.log 2>&1 || true; \
