@@ -16,7 +16,8 @@ is the worst over its corners. Slack is in ps, area is the standard-cell
 area in um2, and a dash marks a figure that the stage does not give. In
 the rows of the frozen layouts, overflow is the global router's last count
 of tracks over capacity; the earlier rows' zeros are not of that count (the
-top's layout B ended global routing with 21 edges over, by its record).
+top's layout B ended global routing with 21 edges over, by its record). TNS is
+in ns. Commit 64287d8+ is that commit with ``reset_bypass.patch`` applied.
 Records of the runs stand beside this file.
 
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
@@ -72,6 +73,16 @@ release 1.3, A     89b31c8     txu_front  sign-off      +26.7     0       +6.1  
 release 1.3, B     89b31c8     txu_front  sign-off      +26.6     0       +6.1   3         0     8,581   ``release_1_3.rst``
 release 1.3, A     89b31c8     top        sign-off      +43.6     0       +8.0   52        0     14,760  ``release_1_3.rst``
 release 1.3, B     89b31c8     top        sign-off      +43.6     0       +8.0   52        0     14,760  ``release_1_3.rst``
+reset in flow, A   ce7e4b5     txu_front  final         -189.9    -103.5  +6.2   -         -     -       ``reset_assertion.rst``
+reset in flow, B   ce7e4b5     txu_front  final         -217.0    -106.5  +6.2   -         -     -       ``reset_assertion.rst``
+reset in flow, A   ce7e4b5     top        final         -350.4    -125.2  +7.7   -         -     -       ``reset_assertion.rst``
+reset in flow, B   ce7e4b5     top        final         -377.6    -125.3  +7.7   -         -     -       ``reset_assertion.rst``
+reset in flow, A   64287d8     txu_front  sign-off      -184.2    -97.2   +6.2   -         0     8,495   ``reset_assertion.rst``
+reset in flow, B   64287d8     txu_front  sign-off      -211.9    -100.6  +6.5   -         0     8,512   ``reset_assertion.rst``
+reset bypass, A    64287d8+    txu_front  final         -35.6     -0.5    +7.5   -         -     -       ``reset_assertion.rst``
+reset bypass, A    64287d8+    top        final         -99.0     -0.1    +2.3   -         -     -       ``reset_assertion.rst``
+reset timed, A     1ac19b6     txu_front  sign-off      -651.5    -390.5  +6.1   3         0     8,559   ``reset_assertion.rst``
+reset timed, B     1ac19b6     txu_front  sign-off      -657.7    -396.6  +6.1   3         0     8,581   ``reset_assertion.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs
