@@ -38,7 +38,16 @@ its clock at which it is low. ``rst_n`` must stay low for at least 4
 cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``
 (interface specification, section 4). The assertion of each reset is
 timed from its port like any other input, against the budget of section
-3.
+3, through the synchronizers' clears and the partition's reset flip-flop's
+to the registers, clock-gate enables and outputs behind them (design
+specification, section 9). Two paths have a later end, each with its reason
+in the constraints: the AXI ready and valid outputs are low within their
+output budget after the first edge of ``axi_clk`` at which ``axi_rst_n``
+is low, and the core's copy of the AXI reset and the write strobe that it
+masks see ``axi_rst_n`` by the edge of ``clk`` that falls on that edge of
+``axi_clk``. The assertion of ``rst_n`` does not meet its budget at SS and
+TT (section 7), so at those corners the logic behind it is not certain to
+be in reset from the first edge at which it is low.
 
 3. Port budgets
 ===============
@@ -149,10 +158,22 @@ ECO 2's three flip-flops, to 1,371 (2,041 at the top).
 The figures of sections 4 to 6 are release 1.3's, from its sign-off on
 commit 89b31c8 and the own checks of its layouts. The top's slack, power
 and drop rest on the SRAM macros' typical views with the bound of the
-design specification, section 9.3, and are estimates. Every item still
-open stands in the project's pending list with its figure and cause: the
-global-route overflow, the SRAM clock arrival and the partition's hold
-buffers.
+design specification, section 9.3, and are estimates. In that sign-off
+the assertion of the resets was not timed. Every item still open stands in
+the project's pending list with its figure and cause: the assertion of
+``rst_n``, the global-route overflow, the SRAM clock arrival and the
+partition's hold buffers.
+
+With the timer's clear arcs enabled (commit 1ac19b6), the assertion of
+``rst_n`` misses its budget in ``func`` on the release 1.3 layouts: in the
+partition by 651.5 ps at SS, 361.6 ps at TT and 197.1 ps at FF (revision B
+657.7, 366.3 and 200.3 ps), at the top by 606.3, 280.0 and 99.5 ps (estimates), and in flat
+timing of both levels by 1,023.0 ps at SS. Hold meets (+144.7 ps at FF in
+the partition, +101.1 ps flat). The path passes the top synchronizer's
+clear, the partition's reset flip-flop's clear and both reset trees before
+the next-state logic of the registers and the enables of the clock gates.
+The assertion of ``axi_rst_n`` meets (+68.5 ps setup at SS, +72.3 ps hold
+at FF, flat). Every register path meets as given in sections 4 to 6.
 
 The SS, TT and FF parasitics of the views are one file, since the
 sign-off extraction has one process corner.

@@ -465,11 +465,25 @@ two of them. The partition registers its reset input once more, in a
 flip-flop that also clears asynchronously and releases one edge later. The
 logic behind each reset is therefore in reset from the first edge of its
 clock at which the reset is low. Every other functional flip-flop resets
-synchronously, and the assertion is timed from the reset port through
-the clears to those flip-flops within the port's budget (section 9.1).
-The synchronized reset is ORed into the enable of every clock gate whose
-registers have a reset value. The synchronizers and the partition's reset
-flip-flop are on no scan chain.
+synchronously. The constraints of both modes enable the timer's preset and
+clear arcs at both levels, so the assertion is timed from each reset port
+through the clears to those flip-flops, to the clock-gate enables and to
+the outputs, within the port's budget (section 9.1): ``rst_n`` and
+``axi_rst_n`` to the next edge of their clock; the AXI ready and valid
+outputs, which the synchronizer's output gates, within their output budget
+after the first edge of ``axi_clk`` at which ``axi_rst_n`` is low; and the
+two core-domain flip-flops that sample the AXI reset, the core's copy of
+it and the write strobe that the copy masks, to the edge of ``clk`` that
+falls on the next edge of ``axi_clk``. The assertion of ``rst_n`` passes
+two clears in series, the top synchronizer's and the partition's reset
+flip-flop's, and then the reset trees of both levels; it does not meet its
+budget at SS and TT (integration notes, section 7). The layout flow's
+constraints leave the arcs off, so that its repair does not trade the
+register paths for that assertion, and the partition's timing views carry
+no path through its reset flip-flop's clear. The synchronized reset is
+ORed into the enable of every clock gate whose registers have a reset
+value. The synchronizers and the partition's reset flip-flop are on no
+scan chain.
 
 A write crosses to the core domain as a toggle, which the core domain
 compares with its own delayed copy. While either domain is in reset, that
@@ -504,7 +518,10 @@ one wire segment to each partition path. The segment is taken as 50 ps
 partition's budgets are the top's budget for the same signal plus that
 segment: 450 ps for ``quad_*``, 550 ps for the ports that face top logic
 (half the period plus the segment), and 40% of the period plus the segment
-in ``shift``.
+in ``shift``. ``rst_n`` reaches the partition through the clear of the top
+synchronizer, so its partition budget in ``func`` is the top's 500 ps,
+100 ps for that clear to the synchronizer's buffered output at SS, and the
+segment: 650 ps. The layout flow keeps the half-period rule for it.
 
 9.2 Clock trees and hold
 ------------------------

@@ -10,27 +10,39 @@ partition `txu_front` and the top `bayfield_txu`.
 
 ![Routed top level](doc/images/bayfield_txu.png)
 
-## Status: release 1.3
+## Status: release 1.3, reset assertion timed and open
 
-**Release 1.3** is revisions A and B at commit 89b31c8: release 1.2 with
-two corrections. Both resets act from the first edge of their clock at
-which they are low: each synchronizer and the partition's reset
-flip-flop clear asynchronously and release through their flip-flops.
-The SRAM macros, whose views are typical only, are timed at SS and FF
-with a bound taken from the kit's own cells (a read of 353 ps at SS
-against 240 ps before; specification, section 9.3). ECO 1 and ECO 2 were
-applied again to the new routed partition.
+**Release 1.3** is revisions A and B at commit 89b31c8, laid out at
+commit d1a82c1 (runs/release_1_3.rst). Both resets act from the first
+edge of their clock at which they are low: each synchronizer and the
+partition's reset flip-flop clear asynchronously and release through their
+flip-flops. The SRAM macros, whose views are typical only, are timed at SS
+and FF with a bound taken from the kit's own cells (specification, section
+9.3). ECO 1 and ECO 2 were applied again to the routed partition.
 
-The layouts were made by `make signoff RELEASE=1` from an empty `build/`
-at commit d1a82c1, whose layout inputs equal 89b31c8's; the sign-off
-command then ran on each release configuration with `--release` at
-89b31c8 (runs/release_1_3.rst). All four release configurations end `SIGNOFF PASS` with `--release` at 89b31c8; the items below stay open in the project's own pending rows. Release 1.2 is commit
-baa733e (runs/release_1_2.rst), which still builds it.
+Release 1.3 was signed off with the assertion of both resets untimed: the
+timer carries no path through a register's clear unless its preset and
+clear arcs are enabled, and the constraints did not enable them. Since
+commit 1ac19b6 the constraints of both sign-off modes enable them at both
+levels, and `make flat-timing` and `make reset-timing` report the
+assertion as a class of its own. On the release 1.3 layouts, which
+main's flow still rebuilds, the assertion of `rst_n` misses its budget at
+every corner in `func`. With `--release` at 1ac19b6, both partitions and
+revision A's top end `SIGNOFF FAIL`, failing only on that slack, on what
+follows from it in the levels and record checks, and on the record of
+the two new exceptions; revision B's top run had not ended when this was
+written (runs/reset_assertion.rst, section 5):
 
-| Level | Revision A | Revision B | Revision A with ECO 1 alone |
-|---|---|---|---|
-| `txu_front` (partition) | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) | not run on 89b31c8; 4 open as in 1.2 |
-| `bayfield_txu` (top) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) | not run on 89b31c8 |
+| Level | Revision A | Revision B |
+|---|---|---|
+| `txu_front` (partition) | SIGNOFF FAIL: slack, record (25 passed) | SIGNOFF FAIL: slack, record (26 passed) |
+| `bayfield_txu` (top) | SIGNOFF FAIL: slack, levels, record (27 passed) | not ended; its slack check failed as revision A's (runs/reset_assertion.rst, section 5) |
+
+The assertion of `axi_rst_n` meets: +68.5 ps setup at SS and +72.3 ps hold
+at FF in flat timing of both levels. Layout runs that timed the assertion
+in the flow, or passed it past the clears through a gate, did not close it
+(sections 3 and 4 of the record). The last configurations signed off are
+release 1.3's, at 89b31c8, with the assertion untimed.
 
 Every slack, power and drop figure of the top rests on the SRAM macros'
 typical views with the bound of the specification, section 9.3, and is
@@ -39,6 +51,12 @@ figures are not estimates.
 
 Still open, each in [signoff/pending](signoff/pending) or the records:
 
+- The assertion of `rst_n`: -651.5 ps at SS, -361.6 ps at TT and
+  -197.1 ps at FF in the partition (revision B -657.7 / -366.3 / -200.3),
+  -606.3 / -280.0 / -99.5 ps at the top (*est.*), and -1,023.0 ps in flat timing of both levels; hold
+  meets (+144.7 ps at FF in the partition, +101.1 ps flat). It passes the
+  top synchronizer's clear and the partition's reset flip-flop's in series,
+  and then both reset trees. The record check fails on the same slack.
 - The partition's hold buffers, 2,750 against 2,053: the global-route
   stage's repair added 890 for 8 endpoints.
 - The SRAM clock arrival: 15 of 20 macros within 10 ps of release 1.1 at
@@ -47,7 +65,7 @@ Still open, each in [signoff/pending](signoff/pending) or the records:
   detailed routing clean.
 - ECO 1 alone: the locked testbench knows revisions A and B only, so its
   directed run and the coverage, mutant and gate-level runs stand open;
-  its partition and top were not signed off at 89b31c8.
+  its partition and top were not signed off at 89b31c8 or 1ac19b6.
 - Mutant survivors of the locked testbench: 18 (the AXI synchronizer's
   second flop without its asynchronous clear), caught by `make
   reset-async`; 104, caught by `make gating-bad`; 17 and 22, proved equal
@@ -61,9 +79,11 @@ are in runs/release_1_2.rst.
 
 ## Targets and results
 
-Sign-off figures come from the release 1.3 sign-off runs at 89b31c8; own
-checks on the layouts come from the run on d1a82c1, on the same layouts,
-unless the row names another run. *est.* marks a figure that rests on
+Sign-off figures come from the release 1.3 sign-off runs at 89b31c8, in
+which the assertion of the resets was untimed; own checks on the layouts
+come from the run on d1a82c1, on the same layouts, unless the row names
+another run. The reset assertion row comes from the sign-off runs at
+1ac19b6 on the same layouts, whose other figures equal release 1.3's. *est.* marks a figure that rests on
 the typical-only SRAM views.
 
 | Target | Limit | Measured | Run, commit |
@@ -71,10 +91,11 @@ the typical-only SRAM views.
 | Sustained all-hit workload | at most 2.0 cycles a quad | 1.921 (revision B 1.895) | testbench `workload`, release 1.3 sign-off, 89b31c8 |
 | Peak, single-tile quads | one quad a cycle | 1.005 | testbench `peak`, same runs |
 | Hit latency, issue to filter port | 6 cycles | 6 in every timed beat, 36 runs on each revision (RTL, synthesized and final netlists) | `make hit-latency` (d1a82c1 run), `make hit-latency-rev-b` (89b31c8, on the same layouts) |
-| Core clock 1.0 GHz, setup, partition | WNS at least 0 | +26.7 / +252.4 / +293.1 ps at SS / TT / FF (revision B +26.6 / +252.4 / +293.2) | partition sign-off `slack`, 89b31c8 |
-| Core clock 1.0 GHz, setup, top | WNS at least 0 | +43.6 / +147.5 / +199.2 ps at SS / TT / FF, revision A (revision B +43.6 / +147.5 / +199.2), *est.* | top sign-off `slack`, 89b31c8 |
+| Core clock 1.0 GHz, setup, partition | WNS at least 0 | register paths +26.7 / +252.4 / +293.1 ps at SS / TT / FF (revision B +26.6 / +252.4 / +293.2) | partition sign-off `slack`, 89b31c8 |
+| Core clock 1.0 GHz, setup, top | WNS at least 0 | register paths +43.6 / +147.5 / +199.2 ps at SS / TT / FF, revision A (revision B +43.6 / +147.5 / +199.2), *est.* | top sign-off `slack`, 89b31c8 |
 | SRAM paths, flat timing | at least 0 | reads +51.5 ps setup at SS and +118.0 ps hold at FF; inputs +82.5 and +20.2 ps, both revisions, *est.* | `make flat-timing` on the sign-off runs of each revision, 89b31c8 |
 | Hold, partition and top | at least 0 | +6.1 ps partition (both revisions) and +8.0 ps top at FF (worst corner), top *est.*; flat timing +6.2 ps (revision B +6.1 ps) | same runs, `make flat-timing` |
+| Reset assertion through the clears, both resets, both modes | setup at SS and hold at FF at least 0, within the budgets of specification, section 9.1 | `rst_n` (open): setup -651.5 ps in the partition (revision B -657.7), -606.3 ps at the top, *est.*, -1,023.0 ps flat; hold +144.7 ps in the partition (B +145.8), +101.1 ps flat. `axi_rst_n`: +68.5 ps setup, +72.3 ps hold, flat | partition and top sign-off `slack`, `make reset-timing`, `make flat-timing`, 1ac19b6 |
 | Select loop margin for ECO 2 | 100 ps | +126.2 ps; revision B after ECO 2 +124.5 ps | `make select-loop` on each partition sign-off run, 89b31c8 |
 | Static IR drop, partition | 0.5% | 0.074% at 12.97 mW (revision B 0.075% at 13.13 mW) | partition sign-off `ir`, 89b31c8 |
 | Static IR drop, top | 2.5% | 1.23% worst net (VDD; VSS 1.14%) at 132.0 mW, revision A (revision B 1.23% at 132.5 mW), *est.* | top sign-off `ir`, 89b31c8 |
@@ -110,6 +131,7 @@ OpenROAD-flow-scripts is read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make place-front`, `make final-front`, `make abstract-front` | the partition through placement, to GDS, and its views |
 | `make place-top`, `make final-top` | the top through placement and to GDS |
 | `make equiv-front`, `make scan-front`, `make scan-top`, `make reset-x`, `make reset-x-netlist`, `make flat-timing`, `make hit-latency`, `make select-loop` | the project's own checks |
+| `make reset-timing`, `make reset-timing-bad` | the assertion of `rst_n` through the clears on the partition's sign-off run, setup and hold in both modes at SS and FF, and its failure on constraints without the timer's clear arcs (`make flat-timing` reports the same class across both levels, and `make flat-timing-bad` holds the same bad case) |
 | `make commit-order`, `make commit-order-bad` | a descriptor size write while quads are in the partition's level-of-detail pipeline, against a drained copy, and its failure on a copy of the RTL whose busy flag leaves out the pipeline stages |
 | `make views`, `make views-bad` | the block's hand-off views with their manifest and read-back, and the read-back's damaged-copy cases |
 | `make signoff`, `make signoff RELEASE=1` | both revisions and ECO 1 alone from a clean checkout to GDS, the sign-off command on each of the six configurations (the four of the release with its release bars) and the own checks of both revisions (outside CI; 322 minutes from an empty `build/` in the release 1.2 run, on 15 cores; 191 in release 1.1) |
