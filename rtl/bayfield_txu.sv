@@ -143,6 +143,7 @@ module bayfield_txu (
   txu_axi u_axi (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_port    (rst_n),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_reset_n),
     .s_axi_awvalid (s_axi_awvalid),
@@ -169,6 +170,21 @@ module bayfield_txu (
     .reg_rdata     (reg_rdata),
     .reg_busy      (reg_busy)
   );
+
+  // ==========================================================================
+  // Core outputs
+  // ==========================================================================
+
+  // The core reset closes these outputs as soon as it falls. The registers
+  // behind them may take the reset up to two edges later (the constraints'
+  // reset assertion).
+  logic miss_request;
+  logic credit_return;
+  logic beat_valid;
+
+  assign miss_valid   = miss_request && core_rst_n;
+  assign fill_credit  = credit_return && core_rst_n;
+  assign filter_valid = beat_valid && core_rst_n;
 
   // ==========================================================================
   // Cache control
@@ -272,7 +288,7 @@ module bayfield_txu (
     .victim_valid      (victim_valid),
     .victim_way        (victim_way),
     .reserve           (reserve),
-    .miss_valid        (miss_valid),
+    .miss_valid        (miss_request),
     .miss_ready        (miss_ready),
     .miss_data         (miss_data),
     .head_id           (head_id),
@@ -298,7 +314,7 @@ module bayfield_txu (
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .fill_id          (fill_id),
-    .fill_credit      (fill_credit),
+    .fill_credit      (credit_return),
     .issue_hold       (issue_hold),
     .fill_write       (fill_write),
     .fill_index       (fill_index),
@@ -404,7 +420,7 @@ module bayfield_txu (
     .write_slots  (write_slots),
     .write_texel  (write_texel),
     .entry_half   (entry_half),
-    .filter_valid (filter_valid),
+    .filter_valid (beat_valid),
     .filter_ready (filter_ready),
     .filter_data  (filter_data),
     .filter_last  (filter_last),
@@ -423,7 +439,7 @@ module bayfield_txu (
   logic inval_request_q;
   logic cache_quiet;
 
-  assign cache_quiet = tags_idle && !(|s3_set_valid) && miss_empty && fill_empty && !filter_valid;
+  assign cache_quiet = tags_idle && !(|s3_set_valid) && miss_empty && fill_empty && !beat_valid;
   assign cache_clear = inval_request_q && !inval_done && cache_quiet;
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module txu_axi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_port,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
 
@@ -107,8 +108,11 @@ module txu_axi (
 
   assign core_idle = !reg_write && settle_count == 3'd0 && !reg_busy;
 
-  // A core reset shorter than one AXI cycle is still seen
-  assign core_reset = !rst_n || !core_rst_last;
+  // The reset port itself refuses accesses from the first edge at which it
+  // is low, ahead of the synchronizer. The synchronizer's output holds the
+  // refusal until the core leaves reset, and its copy keeps a core reset
+  // shorter than one AXI cycle in view.
+  assign core_reset = !rst_n_port || !rst_n || !core_rst_last;
 
   // ==========================================================================
   // Address and data channels

@@ -47,9 +47,8 @@ module txu_front (
   // Reset and scan
   // ==========================================================================
 
-  // The reset register clears as soon as rst_n falls, so the partition is
-  // in reset from the first edge of clk at which rst_n is low; it releases
-  // one edge after rst_n rises.
+  // The reset register clears as soon as rst_n falls and releases one edge
+  // after rst_n rises.
   logic reset_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,13 +144,14 @@ module txu_front (
   logic        lod_double;
   logic [4:0]  lod_weight;
   logic [3:0]  lod_fraction;
+  logic        lod_quad_ready;
 
   txu_lod u_lod (
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .quad_valid     (quad_valid),
-    .quad_ready     (quad_ready),
+    .quad_ready     (lod_quad_ready),
     .quad_data      (quad_data),
     .hold           (quad_hold),
     .idle           (lod_idle),
@@ -172,6 +172,10 @@ module txu_front (
     .out_weight     (lod_weight),
     .out_fraction   (lod_fraction)
   );
+
+  // rst_n closes the port as soon as it falls. The registers behind it may
+  // take the reset up to two edges later (the constraints' reset assertion).
+  assign quad_ready = lod_quad_ready && rst_n;
 
   // ==========================================================================
   // Address generation

@@ -10,9 +10,8 @@ module txu_reset_sync (
 
   logic first_stage;
 
-  // Assertion is asynchronous: both flops clear as soon as rst_n falls, so
-  // the logic behind the output is in reset from the first edge of clk at
-  // which rst_n is low. Release is synchronous, through both flops.
+  // Assertion is asynchronous: both flops clear as soon as rst_n falls.
+  // Release is synchronous, through both flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
