@@ -132,3 +132,13 @@ set_input_delay  {*}$axi -max 1000 $axi_test_in
 set_input_delay  {*}$axi -min 0    $axi_test_in
 set_output_delay {*}$axi -max 1000 $axi_test_out
 set_output_delay {*}$axi -min 0    $axi_test_out
+
+# The core reset's synchronizer closes quad_ready (through the partition's
+# rst_n), filter_valid, miss_valid and fill_credit. Its output rises only at
+# the release, while the registers behind these gates are still held in
+# reset for at least one more edge, so the rise has until the outputs'
+# budget after that edge. make reset-async asserts it.
+set core_gated [get_ports {quad_ready filter_valid miss_valid fill_credit}]
+set core_sync  [get_cells u_core_reset.rst_n_sync*]
+set_multicycle_path -setup 2 -from $core_sync -to $core_gated
+set_multicycle_path -hold  1 -from $core_sync -to $core_gated

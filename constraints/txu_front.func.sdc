@@ -11,22 +11,25 @@ source [file join [file dirname [info script]] txu_front.sdc]
 # Reset assertion
 # ----------------------------------------------------------------------------
 # rst_n clears the partition's reset register asynchronously, and the
-# registers behind it reset synchronously from the first edge of clk at which
-# rst_n is low. The timer carries a path from a register's clear or preset to
-# its output only with these arcs enabled, so the assertion is timed from the
-# reset port like any other input, within the port's budget (specification,
-# section 9).
+# registers behind it reset synchronously. The timer carries a path from a
+# register's clear or preset to its output only with these arcs enabled, so
+# the assertion is timed from the reset port like any other input.
 set ::sta_preset_clear_arcs_enabled 1
 
-# rst_n asserts asynchronously at the top: the top's reset port, within its
-# budget of half a period, clears the top's synchronizer, whose output reaches
-# this pin. The pin therefore takes the top's 500 ps, 100 ps for the
-# synchronizer's clear to its buffered output at SS, and the segment: 650 ps.
-# The release comes from the synchronizer's flip-flop within that budget.
-#
-# The layout flow reads txu_front.sdc alone, without the clear arcs and with
-# the half-period budget for rst_n, so that its repair does not trade the
-# partition's register paths for an assertion that it cannot meet
-# (integration notes, section 7).
-set_input_delay  {*}$core -max [expr {0.5 * $period + 100 + $segment}] [get_ports rst_n]
-set_input_delay  {*}$core -min 0 [get_ports rst_n]
+# The assertion reaches this pin through the top's port budget of half a
+# period, the port's input and hold buffers, the clear of the top's
+# synchronizer and the top's reset net: 1,000 ps in all. The release comes
+# from the synchronizer's flip-flop within the half-period budget of
+# txu_front.sdc.
+set_input_delay {*}$core -fall -max 1000 [get_ports rst_n]
+
+# rst_n closes quad_ready at once (txu_front.sdc). Every other register takes
+# the reset on the third edge at the latest. The reset stays low for at least
+# four edges and is released two edges after it rises, so each register
+# then holds its reset value for at least two more edges and leaves reset
+# with nothing from before it. No port takes a transfer in between, because
+# quad_ready is closed and the top closes the other core outputs the same
+# way. The hold check stays at the launching edge. make reset-async asserts
+# this with every unit's reset delayed to the third edge.
+set_multicycle_path -setup 3 -fall_from [get_ports rst_n] -to [get_clocks clk]
+set_multicycle_path -hold  2 -fall_from [get_ports rst_n] -to [get_clocks clk]

@@ -4,8 +4,8 @@
 #
 # Port budgets
 #
-# Every port of the partition is registered inside it, so the rest of each
-# port path lies in the top: a wire segment from the partition pin to a top
+# Every port of the partition is registered inside it, quad_ready behind a
+# gate from rst_n, so the rest of each port path lies in the top: a wire segment from the partition pin to a top
 # port or top register, and the top's own logic. The partition therefore
 # takes the top's budget for the same signal and adds the segment to it.
 #
@@ -60,6 +60,14 @@ set_input_delay  {*}$core -max [expr {400 + $segment}] $quad_in
 set_input_delay  {*}$core -min 0                       $quad_in
 set_output_delay {*}$core -max [expr {400 + $segment}] $quad_out
 set_output_delay {*}$core -min 0                       $quad_out
+
+# rst_n closes quad_ready, and the interface lets the port fall within its
+# budget after the first edge at which the reset is low. At the release the
+# reset register holds the level-of-detail unit in reset for one more edge,
+# so quad_ready cannot rise before the budget after that edge either. make
+# reset-async asserts both.
+set_multicycle_path -setup 2 -from [get_ports rst_n] -to $quad_out
+set_multicycle_path -hold  1 -from [get_ports rst_n] -to $quad_out
 
 # ----------------------------------------------------------------------------
 # Issue and allocation to the top's cache pipeline
