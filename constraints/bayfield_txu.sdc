@@ -135,9 +135,9 @@ set_output_delay {*}$axi -min 0    $axi_test_out
 
 # The core reset's synchronizer closes quad_ready (through the partition's
 # rst_n), filter_valid, miss_valid and fill_credit. Its output rises only at
-# the release, while the registers behind these gates are still held in
-# reset for at least one more edge, so the rise has until the outputs'
-# budget after that edge. make reset-async asserts it.
+# the release, and the registers behind these gates leave reset at the next
+# edge at the earliest, so the rise has until the outputs' budget after that
+# edge. make reset-async asserts that they are low when it rises.
 set core_gated [get_ports {quad_ready filter_valid miss_valid fill_credit}]
 set core_sync  [get_cells u_core_reset.rst_n_sync*]
 set_multicycle_path -setup 2 -from $core_sync -to $core_gated
