@@ -525,22 +525,31 @@ reset-x-netlist:
 reset-x-bad:
 	tests/reset_x_bad.sh $(RESET_X_DIR)/bad
 
-# Each reset is dropped between clock edges while the unit is idle or holds
-# an AXI response. The bad target removes the asynchronous clear of the
-# synchronizer's second flop in a copy of the RTL and must see the AXI
-# response outputs stay high until the next edge.
-.PHONY: reset-async reset-async-bad
+# Each reset is dropped between clock edges. The AXI reset falls while the
+# slave is idle or holds a response, and the core reset with quads, misses
+# and AXI accesses in flight, held low for the minimum time. The bench runs
+# in two modes, sim as written and late with every unit's reset falling only
+# at the third edge of clk with rst_n low (RESET_ASYNC_LATE), the latest that
+# the constraints allow. reset-async runs both. The bad target patches copies
+# of the RTL, or delays the units' reset past the minimum low time, and must
+# see each fault caught.
+.PHONY: reset-async reset-async-sim reset-async-late reset-async-bad
 
-RESET_ASYNC_DIR   ?= $(BUILD)/reset_async
-RESET_ASYNC_RTL   ?= $(TOP_RTL)
-RESET_ASYNC_BENCH := tests/reset_async_tb.sv
+RESET_ASYNC_DIR       ?= $(BUILD)/reset_async
+RESET_ASYNC_RTL       ?= $(TOP_RTL)
+RESET_ASYNC_BENCH     := tests/reset_async_tb.sv
+RESET_ASYNC_LATE      ?= +late_reset
+RESET_ASYNC_ARGS_sim  :=
+RESET_ASYNC_ARGS_late  = $(RESET_ASYNC_LATE)
 
-reset-async:
+reset-async: reset-async-sim reset-async-late
+
+reset-async-sim reset-async-late: reset-async-%:
 	mkdir -p $(RESET_ASYNC_DIR)/rtl
 	printf '%s\n' $(abspath $(RESET_ASYNC_RTL) $(SIM_MODELS) scripts/scan_cells.v $(RESET_ASYNC_BENCH)) \
-	  > $(RESET_ASYNC_DIR)/rtl/files.f
-	$(call simulate,$(RESET_ASYNC_DIR)/rtl/files.f,reset_async_tb,$(RESET_ASYNC_DIR)/rtl/sim.log)
-	grep '^reset_async: PASS' $(RESET_ASYNC_DIR)/rtl/sim.log
+	  > $(RESET_ASYNC_DIR)/rtl/$*.f
+	$(call simulate,$(RESET_ASYNC_DIR)/rtl/$*.f,reset_async_tb,$(RESET_ASYNC_DIR)/rtl/$*.log,$(RESET_ASYNC_ARGS_$*))
+	grep '^reset_async: PASS' $(RESET_ASYNC_DIR)/rtl/$*.log
 
 reset-async-bad:
 	tests/reset_async_bad.sh $(RESET_ASYNC_DIR)/bad
