@@ -39,6 +39,15 @@ set_multicycle_path -hold  1 -fall_from [get_ports rst_n] -to $core_gated
 set_multicycle_path -setup 3 -fall_from [get_ports rst_n] -to [get_clocks clk]
 set_multicycle_path -hold  2 -fall_from [get_ports rst_n] -to [get_clocks clk]
 
+# The synchronizer's output falls only through its clear, together with its
+# first flip-flop, so no edge of clk launches a fall from it. With the arcs
+# enabled the timer still times one into the partition, through quad_ready's
+# gate and, in flat timing, through the clear of the partition's reset
+# flip-flop. The fall itself is timed from the port above. make reset-async
+# asserts at every edge of clk that the output is low whenever its first
+# flip-flop is.
+set_false_path -from [get_cells u_core_reset.rst_n_sync*] -fall_through [get_pins u_front/rst_n]
+
 # The AXI slave refuses accesses from the first edge at which rst_n is low
 # through its own path from the port, which keeps the single-cycle budget.
 # The synchronizer's output, ORed with that path, falls later and moves

@@ -14,6 +14,9 @@
 #                    clear and only takes the first flop's value at clock
 #                    edges, so s_axi_rvalid and s_axi_bvalid stay high until
 #                    the next edge of axi_clk (sim)
+#   core_order       the same patch, judged at the core synchronizer, whose
+#                    output is still high at the next edge of clk with its
+#                    first flop already low (sim)
 #   both_sync        both flops lose their asynchronous clear, so the AXI
 #                    readies are still high after the first edge of axi_clk
 #                    at which axi_rst_n is low (sim)
@@ -78,7 +81,7 @@ synchronizer = (
     r"\s*end\n"
     r"\s*end\n")
 
-if case == "second_sync":
+if case in ("second_sync", "core_order"):
     rewrite("txu_reset_sync.sv", synchronizer, """always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       first_stage <= 1'b0;
@@ -151,6 +154,7 @@ run_case() {
 }
 
 run_case second_sync     sim  'reset_async: s_axi_[rb]valid is 1 .*100 ps after axi_rst_n fell'
+run_case core_order      sim  'reset_async: u_core_reset\.rst_n_sync is 1 .*with its first flop 0'
 run_case both_sync       sim  'reset_async: s_axi_(aw|ar|w)ready is 1 .*after an axi_clk edge with axi_rst_n low'
 run_case no_gate         late 'reset_async: filter_valid is 1 .*after a clk edge with rst_n low'
 run_case no_credit_gate  late 'reset_async: fill_credit is 1 .*after a clk edge with rst_n low'

@@ -301,6 +301,19 @@ module reset_async_tb;
                "at the clk edge after u_front's rst_n rose");
   end
 
+  // Core synchronizer order
+  //
+  // The constraints take no fall of the synchronizer's output from a clock
+  // edge, which holds while that output is never high with its first flop
+  // low at an edge.
+  always @(posedge clk) begin
+    if (dut.u_core_reset.rst_n_sync === 1'b1 && dut.u_core_reset.first_stage !== 1'b1) begin
+      faults++;
+      $error("reset_async: u_core_reset.rst_n_sync is 1 at %0t with its first flop %b",
+             $realtime, dut.u_core_reset.first_stage);
+    end
+  end
+
   // AXI refusal ahead of the synchronizer
   always @(negedge dut.core_rst_n)
     expect_high("u_axi.core_reset", dut.u_axi.core_reset, "when core_rst_n fell");
