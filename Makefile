@@ -748,7 +748,7 @@ reset-timing: $(FLAT_SEQ_LIBS)
 	    RESET_ROLE=$$role RESET_DIR=$$dir $(FLAT_TIMER) scripts/reset_timing.tcl > $$dir/session.log 2>&1 || true; \
 	  sed -n "s/^reset_timing: /$$mode $$corner: /p" $$dir/session.log | tee -a $(RESET_TIMING_DIR)/summary.txt; \
 	done; done
-	@if grep -q 'no path\|error' $(RESET_TIMING_DIR)/summary.txt \
+	@if grep -q ' no path$$\|: error:' $(RESET_TIMING_DIR)/summary.txt \
 	   || [ $$(grep -c 'session complete' $(RESET_TIMING_DIR)/summary.txt) -ne \
 	        $$(( $(words $(RESET_TIMING_MODES)) * $(words $(RESET_TIMING_CORNERS)) )) ]; then \
 	  echo "reset timing: FAIL"; exit 1; fi

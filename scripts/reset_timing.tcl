@@ -1,14 +1,15 @@
 # ============================================================================
-# reset_timing.tcl : assertion of each reset through its clears, one level
+# reset_timing.tcl : assertion of each reset port, one level
 # ============================================================================
 #
 # Reads one routed level as the sign-off command exports it, with its
 # constraints, and reports for each reset port the worst setup and hold
 # path from the port through the outputs of the registers whose clears it
-# reaches, on to the registers, clock-gate enables and ports behind them.
-# The timer passes a clear only with its preset and clear arcs enabled,
-# which the constraints do; a port whose class holds no path prints "no
-# path". The settings come from the environment: RESET_LIBS, RESET_NETLIST,
+# reaches, on to the registers, clock-gate enables and ports behind them,
+# and then the worst path of the port's fall by any route, the gates ahead
+# of the clears included. The timer passes a clear only with its preset and
+# clear arcs enabled, which the constraints do. A port whose class holds no
+# path prints "no path". The settings come from the environment: RESET_LIBS, RESET_NETLIST,
 # RESET_TOP, RESET_SPEF, RESET_SDC, RESET_PORTS, RESET_ROLE and RESET_DIR.
 # Times are in the Liberty's unit, ps on ASAP7.
 
@@ -54,6 +55,24 @@ if {[catch {
                 puts [format "reset_timing: %s %s %.1f ps to %s" $port $check [expr {$slack * 1e12}] $endpoint]
             } else {
                 puts "reset_timing: $port $check no path"
+            }
+        }
+
+        # Every path of the fall, the gates ahead of the clears included
+        foreach {side check} {max setup min hold} {
+            set json $::env(RESET_DIR)/${port}_fall_$check.json
+            report_checks -path_delay $side -fall_from [get_ports $port] \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -format json > $json
+            report_checks -path_delay $side -fall_from [get_ports $port] \
+                -sort_by_slack > $::env(RESET_DIR)/${port}_fall_$check.rpt
+            set stream [open $json]
+            set text [read $stream]
+            close $stream
+            if {[regexp {"endpoint": *"([^"]+)"} $text match endpoint]
+                && [regexp {"slack": *([-0-9.eE+]+)} $text match slack]} {
+                puts [format "reset_timing: %s fall %s %.1f ps to %s" $port $check [expr {$slack * 1e12}] $endpoint]
+            } else {
+                puts "reset_timing: $port fall $check no path"
             }
         }
     }
