@@ -54,18 +54,19 @@ txu_front,bench_head_wait_max,15
 txu_front,bench_peak2_cycles_per_quad,1.005
 txu_front,bench_peak4_cycles_per_quad,2.01
 txu_front,bench_peak_cycles_per_quad,1.005
-txu_front,cell_area_um2,8468.03
-txu_front,core_area_um2,12663.6
-txu_front,die_area_um2,13206.7
-txu_front,excepted_endpoints,0
-txu_front,exceptions,2
-txu_front,hold_slack_ns,0.006951
+txu_front,cell_area_um2,8515.55
+txu_front,core_area_um2,12625.1
+txu_front,die_area_um2,13167.7
+txu_front,excepted_endpoints,2290
+txu_front,exceptions,6
+txu_front,hold_slack_ns,0.007141
+txu_front,multicycles,8
 txu_front,period_ns,1
-txu_front,power_mw,12.9635
-txu_front,setup_slack_ns,0.033125
-txu_front,synth_cells,48080
-txu_front,timed_endpoints,44754
-txu_front,wire_length_um,350820
+txu_front,power_mw,12.9798
+txu_front,setup_slack_ns,0.023486
+txu_front,synth_cells,47808
+txu_front,timed_endpoints,44752
+txu_front,wire_length_um,346999
 txu_front_eco1,bench_cycles_per_quad,1.921
 txu_front_eco1,bench_peak2_cycles_per_quad,1.005
 txu_front_eco1,bench_peak4_cycles_per_quad,2.01
