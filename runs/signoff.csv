@@ -37,18 +37,18 @@ bayfield_txu_rev_b,bench_head_wait_max,4
 bayfield_txu_rev_b,bench_peak2_cycles_per_quad,1.005
 bayfield_txu_rev_b,bench_peak4_cycles_per_quad,2.01
 bayfield_txu_rev_b,bench_peak_cycles_per_quad,1.005
-bayfield_txu_rev_b,cell_area_um2,14845.3
+bayfield_txu_rev_b,cell_area_um2,14973.2
 bayfield_txu_rev_b,core_area_um2,73084.3
 bayfield_txu_rev_b,die_area_um2,75580.4
 bayfield_txu_rev_b,excepted_endpoints,0
 bayfield_txu_rev_b,exceptions,2
-bayfield_txu_rev_b,hold_slack_ns,0.005715
+bayfield_txu_rev_b,hold_slack_ns,0.007285
 bayfield_txu_rev_b,period_ns,1
 bayfield_txu_rev_b,power_mw,132.399
-bayfield_txu_rev_b,setup_slack_ns,0.061961
-bayfield_txu_rev_b,synth_cells,70592
+bayfield_txu_rev_b,setup_slack_ns,0.023719
+bayfield_txu_rev_b,synth_cells,70631
 bayfield_txu_rev_b,timed_endpoints,83444
-bayfield_txu_rev_b,wire_length_um,1.32506e+06
+bayfield_txu_rev_b,wire_length_um,1.30703e+06
 txu_front,bench_cycles_per_quad,1.921
 txu_front,bench_head_wait_max,15
 txu_front,bench_peak2_cycles_per_quad,1.005
@@ -88,15 +88,16 @@ txu_front_rev_b,bench_head_wait_max,4
 txu_front_rev_b,bench_peak2_cycles_per_quad,1.005
 txu_front_rev_b,bench_peak4_cycles_per_quad,2.01
 txu_front_rev_b,bench_peak_cycles_per_quad,1.005
-txu_front_rev_b,cell_area_um2,8497.95
-txu_front_rev_b,core_area_um2,12663.6
-txu_front_rev_b,die_area_um2,13206.7
-txu_front_rev_b,excepted_endpoints,0
-txu_front_rev_b,exceptions,2
-txu_front_rev_b,hold_slack_ns,0.006953
+txu_front_rev_b,cell_area_um2,8545.47
+txu_front_rev_b,core_area_um2,12625.1
+txu_front_rev_b,die_area_um2,13167.7
+txu_front_rev_b,excepted_endpoints,2296
+txu_front_rev_b,exceptions,6
+txu_front_rev_b,hold_slack_ns,0.007141
+txu_front_rev_b,multicycles,8
 txu_front_rev_b,period_ns,1
-txu_front_rev_b,power_mw,13.1516
-txu_front_rev_b,setup_slack_ns,0.033211
-txu_front_rev_b,synth_cells,48253
-txu_front_rev_b,timed_endpoints,44766
-txu_front_rev_b,wire_length_um,353115
+txu_front_rev_b,power_mw,13.1665
+txu_front_rev_b,setup_slack_ns,0.023832
+txu_front_rev_b,synth_cells,47898
+txu_front_rev_b,timed_endpoints,44764
+txu_front_rev_b,wire_length_um,351068
