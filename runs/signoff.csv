@@ -11,7 +11,7 @@ bayfield_txu,excepted_endpoints,0
 bayfield_txu,exceptions,2
 bayfield_txu,hold_slack_ns,0.005715
 bayfield_txu,period_ns,1
-bayfield_txu,power_mw,131.923
+bayfield_txu,power_mw,131.995
 bayfield_txu,setup_slack_ns,0.061961
 bayfield_txu,synth_cells,70592
 bayfield_txu,timed_endpoints,83444
