@@ -53,6 +53,21 @@ report = "build/signoff/txu_front_eco1/report.json"
 # ----------------------------------------------------------------------------
 # Resets and scan
 # ----------------------------------------------------------------------------
+# The AXI slave refuses accesses from the rst_n port itself, ahead of the
+# synchronizer, so that an access in progress at the first edge with the
+# reset low ends with SLVERR. The assertion from the port is timed in a
+# single axi_clk cycle within the port's budget, and the port's release
+# cannot move that logic, because the synchronizer's output still holds the
+# refusal then. The command does not verify this structure; make
+# reset-async asserts the refusal at every axi_clk edge with rst_n low and
+# the synchronizer's output low whenever the port rises.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_axi.*"]
+modes  = ["func"]
+reason = "the AXI slave's refusal from the rst_n port: its assertion is timed within the port's budget, and its release is held by the synchronized reset"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]

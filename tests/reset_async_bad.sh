@@ -17,6 +17,8 @@
 #   core_order       the same patch, judged at the core synchronizer, whose
 #                    output is still high at the next edge of clk with its
 #                    first flop already low (sim)
+#   bypass_release   the synchronizer's output follows its reset directly,
+#                    so core_rst_n is already high when rst_n rises (sim)
 #   both_sync        both flops lose their asynchronous clear, so the AXI
 #                    readies are still high after the first edge of axi_clk
 #                    at which axi_rst_n is low (sim)
@@ -92,6 +94,16 @@ if case in ("second_sync", "core_order"):
   always_ff @(posedge clk)
     rst_n_sync <= first_stage;
 """)
+elif case == "bypass_release":
+    rewrite("txu_reset_sync.sv", synchronizer, """always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_stage <= 1'b0;
+    else
+      first_stage <= 1'b1;
+  end
+
+  assign rst_n_sync = rst_n;
+""")
 elif case == "both_sync":
     rewrite("txu_reset_sync.sv", synchronizer, """always_ff @(posedge clk) begin
     first_stage <= rst_n;
@@ -155,6 +167,7 @@ run_case() {
 
 run_case second_sync     sim  'reset_async: s_axi_[rb]valid is 1 .*100 ps after axi_rst_n fell'
 run_case core_order      sim  'reset_async: u_core_reset\.rst_n_sync is 1 .*with its first flop 0'
+run_case bypass_release  sim  'reset_async: core_rst_n is 1 .*when rst_n rose'
 run_case both_sync       sim  'reset_async: s_axi_(aw|ar|w)ready is 1 .*after an axi_clk edge with axi_rst_n low'
 run_case no_gate         late 'reset_async: filter_valid is 1 .*after a clk edge with rst_n low'
 run_case no_credit_gate  late 'reset_async: fill_credit is 1 .*after a clk edge with rst_n low'

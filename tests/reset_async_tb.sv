@@ -323,6 +323,17 @@ module reset_async_tb;
       expect_high("u_axi.core_reset", dut.u_axi.core_reset, "at an axi_clk edge with rst_n low");
   end
 
+  // The port's rise cannot move the refusal, which the synchronizer's
+  // output still holds
+  always @(posedge rst_n) begin
+    if (dut.core_rst_n !== 1'b0) begin
+      faults++;
+      $error("reset_async: core_rst_n is %b at %0t, when rst_n rose", dut.core_rst_n, $realtime);
+    end
+    #0.01;
+    expect_high("u_axi.core_reset", dut.u_axi.core_reset, "just after rst_n rose");
+  end
+
   // Quiet core outputs from the release until a quad is taken
   bit quiet = 1'b0;
 
