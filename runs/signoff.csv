@@ -4,16 +4,17 @@ bayfield_txu,bench_head_wait_max,15
 bayfield_txu,bench_peak2_cycles_per_quad,1.005
 bayfield_txu,bench_peak4_cycles_per_quad,2.01
 bayfield_txu,bench_peak_cycles_per_quad,1.005
-bayfield_txu,cell_area_um2,14845.3
+bayfield_txu,cell_area_um2,14973.2
 bayfield_txu,core_area_um2,73084.3
 bayfield_txu,die_area_um2,75580.4
-bayfield_txu,excepted_endpoints,0
-bayfield_txu,exceptions,2
-bayfield_txu,hold_slack_ns,0.005715
+bayfield_txu,excepted_endpoints,5145
+bayfield_txu,exceptions,15
+bayfield_txu,hold_slack_ns,0.007285
+bayfield_txu,multicycles,8
 bayfield_txu,period_ns,1
 bayfield_txu,power_mw,131.995
-bayfield_txu,setup_slack_ns,0.061961
-bayfield_txu,synth_cells,70592
+bayfield_txu,setup_slack_ns,0.023719
+bayfield_txu,synth_cells,70631
 bayfield_txu,timed_endpoints,83444
 bayfield_txu,wire_length_um,1.32506e+06
 bayfield_txu_rev_a1,bench_cycles_per_quad,1.921
