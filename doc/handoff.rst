@@ -33,21 +33,17 @@ as unsupported.
 Each reset is active low and asynchronous to assert. The block releases
 each through its own two-flop synchronizer (``u_core_reset`` on ``clk``,
 ``u_axi_reset`` on ``axi_clk``), so no reset needs to be synchronized
-outside. The outputs that a reset covers are low from the first edge of
-its clock at which it is low. ``rst_n`` must stay low for at least 4
-cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``
-(interface specification, section 4). The assertion of each reset is
-timed from its port like any other input, against the budget of section
-3, through the synchronizers' clears and the partition's reset flip-flop's
-to the registers, clock-gate enables and outputs behind them (design
-specification, section 9). Two paths have a later end, each with its reason
-in the constraints: the AXI ready and valid outputs are low within their
-output budget after the first edge of ``axi_clk`` at which ``axi_rst_n``
-is low, and the core's copy of the AXI reset and the write strobe that it
-masks see ``axi_rst_n`` by the edge of ``clk`` that falls on that edge of
-``axi_clk``. The assertion of ``rst_n`` does not meet its budget at SS and
-TT (section 7), so at those corners the logic behind it is not certain to
-be in reset from the first edge at which it is low.
+outside. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and
+``axi_rst_n`` for at least 2 cycles of ``axi_clk`` (interface
+specification, section 4). The outputs that a reset covers are low within
+their output budget after the first edge of its clock at which it is low,
+and an AXI access in progress or arriving from the first edge of ``clk``
+at which ``rst_n`` is low ends with SLVERR. Gates ahead of the reset trees
+close those outputs, and the registers behind the core reset take it by
+the third edge of ``clk``. The assertion of each reset is timed from its
+port like any other input, against the budget of section 3, through the
+synchronizers' clears and the partition's reset flip-flop's (design
+specification, section 9).
 
 3. Port budgets
 ===============
@@ -84,17 +80,18 @@ The drop analysis assumed 50 bumps of 24 um on a 40 um square pitch, 10
 columns by 5 rows centred on the die (x from 13.3 um and y from 17.74 um),
 checkered VDD and VSS, each fed onto the M9 straps of its net under the
 pad. The package must land supply bumps there or closer. The power and
-drop of revision A, from its release 1.3 sign-off, are given in the
-following table.
+drop of revision A on the layouts of release 1.4, from the sign-off's
+power and drop checks run on commit 63a49ac, are given in the following
+table. The SRAMs' share is release 1.3's and was not measured again.
 
 ==========================  ================================
 Figure                      Value
 ==========================  ================================
-power on the workload, TT   132.0 mW (revision B 132.5 mW), estimate
-of which in the SRAMs       100.6 mW: 20.6 mW from their Liberty
-                            views and 80.0 mW of added margin
-static drop, VDD            1.23% (8.58 mV), estimate
-static drop, VSS            1.14% (7.97 mV), estimate
+power on the workload, TT   132.0 mW, estimate
+of which in the SRAMs       100.6 mW in release 1.3: 20.6 mW from their
+                            Liberty views and 80.0 mW of added margin
+static drop, VDD            1.22% (8.53 mV), estimate
+static drop, VSS            1.14% (7.95 mV), estimate
 ==========================  ================================
 
 Each SRAM macro is clocked through its own clock gate, which opens only
@@ -137,43 +134,35 @@ revision A (``scripts/eco_count.py``, run record of the ECO stages).
 =====  =====================================  =======  =======  =========  =================
 ECO    Change                                 Added    Removed  Share      New flip-flops
 =====  =====================================  =======  =======  =========  =================
-1      collapse guard in ``txu_lod``          94       23       0.20%      none
-2      age override in ``txu_sched``          169      18       0.32%      3, on existing
+1      collapse guard in ``txu_lod``          122      23       0.26%      none
+2      age override in ``txu_sched``          234      18       0.44%      3, on existing
                                                                            leaves and chains
 =====  =====================================  =======  =======  =========  =================
 
 Pins, the outline and the clock tree are unchanged by both, and each
 routed netlist is proved equal to its patched RTL. The select loop keeps
-+124.5 ps at SS after ECO 2 with the sign-off's parasitics (+126.2 ps in
-revision A). In the release 1.3 sign-off (commit 89b31c8) the partition of
-each revision and revision A's top end ``SIGNOFF PASS`` with the release
-bars, and revision B's top ends SIGNOFF PASS as well. Revision B's top has revision A's
-top layout and gives the same setup and hold as revision A's top (+43.6 ps
-at SS, +8.0 ps at FF, estimates). Scan chain 3 of the partition grows by
-ECO 2's three flip-flops, to 1,371 (2,041 at the top).
++72.2 ps at SS after ECO 2 with the sign-off's parasitics (+120.7 ps in
+revision A). In the release 1.4 sign-off both revisions' partitions end
+``SIGNOFF PASS`` with the release bars, and the tops' release runs are
+still to be made (section 7). Revision B's top has revision A's top
+layout. Scan chains 2 and 3 of the partition grow by ECO 2's three
+flip-flops, to 1,370 and 1,369 (2,040 and 2,039 at the top).
 
 7. Open items
 =============
 
-The figures of sections 4 to 6 are release 1.3's, from its sign-off on
-commit 89b31c8 and the own checks of its layouts. The top's slack, power
-and drop rest on the SRAM macros' typical views with the bound of the
-design specification, section 9.3, and are estimates. In that sign-off
-the assertion of the resets was not timed. Every item still open stands in
-the project's pending list with its figure and cause: the assertion of
-``rst_n``, the global-route overflow, the SRAM clock arrival and the
+The figures of sections 4 to 6 are release 1.4's, from its sign-off on
+commit 63a49ac and the own checks of its layouts. The top's slack,
+power and drop rest on the SRAM macros' typical views with the bound of
+the design specification, section 9.3, and are estimates. Every item
+still open stands in the project's pending list with its figure and
+cause: the global-route overflow, the SRAM clock arrival and the
 partition's hold buffers.
 
-With the timer's clear arcs enabled (commit 1ac19b6), the assertion of
-``rst_n`` misses its budget in ``func`` on the release 1.3 layouts: in the
-partition by 651.5 ps at SS, 361.6 ps at TT and 197.1 ps at FF (revision B
-657.7, 366.3 and 200.3 ps), at the top by 606.3, 280.0 and 99.5 ps (estimates), and in flat
-timing of both levels by 1,023.0 ps at SS. Hold meets (+144.7 ps at FF in
-the partition, +101.1 ps flat). The path passes the top synchronizer's
-clear, the partition's reset flip-flop's clear and both reset trees before
-the next-state logic of the registers and the enables of the clock gates.
-The assertion of ``axi_rst_n`` meets (+68.5 ps setup at SS, +72.3 ps hold
-at FF, flat). Every register path meets as given in sections 4 to 6.
+Revision A's top passed every check of its release run but gate-level
+simulation, power and drop, whose simulator builds were stopped while it
+ran, and revision B's top run was stopped when the machine ran out of
+memory. Both tops' release runs are to be made again.
 
 The SS, TT and FF parasitics of the views are one file, since the
 sign-off extraction has one process corner.

@@ -462,28 +462,52 @@ Each clock has an active-low reset with a two-flop synchronizer
 (``txu_reset_sync``). Both flip-flops of the synchronizer clear
 asynchronously when the reset falls, and the release passes through the
 two of them. The partition registers its reset input once more, in a
-flip-flop that also clears asynchronously and releases one edge later. The
-logic behind each reset is therefore in reset from the first edge of its
-clock at which the reset is low. Every other functional flip-flop resets
-synchronously. The constraints of both modes enable the timer's preset and
-clear arcs at both levels, so the assertion is timed from each reset port
-through the clears to those flip-flops, to the clock-gate enables and to
-the outputs, within the port's budget (section 9.1): ``rst_n`` and
-``axi_rst_n`` to the next edge of their clock; the AXI ready and valid
-outputs, which the synchronizer's output gates, within their output budget
-after the first edge of ``axi_clk`` at which ``axi_rst_n`` is low; and the
-two core-domain flip-flops that sample the AXI reset, the core's copy of
-it and the write strobe that the copy masks, to the edge of ``clk`` that
-falls on the next edge of ``axi_clk``. The assertion of ``rst_n`` passes
-two clears in series, the top synchronizer's and the partition's reset
-flip-flop's, and then the reset trees of both levels; it does not meet its
-budget at SS and TT (integration notes, section 7). The layout flow's
-constraints leave the arcs off, so that its repair does not trade the
-register paths for that assertion, and the partition's timing views carry
-no path through its reset flip-flop's clear. The synchronized reset is
-ORed into the enable of every clock gate whose registers have a reset
-value. The synchronizers and the partition's reset flip-flop are on no
-scan chain.
+flip-flop that also clears asynchronously and releases one edge later.
+Every other functional flip-flop resets synchronously. The synchronized
+reset is ORed into the enable of every clock gate whose registers have a
+reset value. The synchronizers and the partition's reset flip-flop are on
+no scan chain.
+
+The ports close from the first edge of each clock at which its reset is
+low, through gates ahead of the reset trees. The AXI synchronizer's output
+gates the AXI ready and valid outputs. The core synchronizer's output
+gates ``filter_valid``, ``miss_valid`` and ``fill_credit``, and the
+partition's ``rst_n`` input gates ``quad_ready``. The AXI slave refuses
+accesses when either the ``rst_n`` port or the core synchronizer's output
+is low. The port's rise cannot move that refusal, because the
+synchronizer's output is still low then, so only the port's fall reaches
+the slave unsynchronized, within its budget. Behind the gates, every
+register takes the assertion of ``rst_n`` by the third edge of ``clk`` at
+which it is low. Because ``rst_n`` stays low for at least four cycles and
+the synchronizer releases two edges after it rises, each register then
+holds its reset value for at least two more edges before the release.
+
+The constraints of both modes enable the timer's preset and clear arcs at
+both levels, so the assertion is timed from each reset port through the
+clears like any other input. In ``func`` its paths end as given in the
+following table, each exception with its reason in the constraints.
+
+=============================================  ==============================================
+Assertion path                                 Ends at
+=============================================  ==============================================
+``rst_n`` to the four gated core outputs       output budget after the first edge of ``clk``
+``rst_n`` to every other register and enable   the third edge of ``clk``
+``rst_n`` port to the AXI slave                the next edge of ``axi_clk``
+``rst_n`` through the synchronizer, AXI slave  the edge of ``axi_clk`` after that
+``axi_rst_n`` to the AXI ready and valid       output budget after the first edge of ``axi_clk``
+``axi_rst_n`` to the AXI slave's registers     the next edge of ``axi_clk``
+``axi_rst_n`` to the core's copy of it         the edge of ``clk`` on the next edge of ``axi_clk``
+=============================================  ==============================================
+
+The core's copy of the AXI reset and the write strobe that it masks are
+the two core-domain flip-flops that sample the AXI reset. The rise of the
+core synchronizer's output reaches the four gated outputs within two
+cycles, since the registers behind the gates leave reset one edge later at
+the earliest, and a clock edge launches no fall of that output, which
+falls only through its clear. The layout flow's constraints leave the arcs
+off, and the partition's timing views carry no path through its reset
+flip-flop's clear, so the assertion into the partition is judged at the
+partition and in flat timing of both levels.
 
 A write crosses to the core domain as a toggle, which the core domain
 compares with its own delayed copy. While either domain is in reset, that
@@ -512,16 +536,18 @@ others in ``func``      south  own      50% of the period
 every port, ``shift``   .      own      40% of the period
 ======================  =====  =======  ==========================
 
-Every partition port is registered inside the partition, so the top adds
-one wire segment to each partition path. The segment is taken as 50 ps
-(about 100 um of buffered M4 and M5 wire with one BUFx4 stage). The
-partition's budgets are the top's budget for the same signal plus that
-segment: 450 ps for ``quad_*``, 550 ps for the ports that face top logic
-(half the period plus the segment), and 40% of the period plus the segment
-in ``shift``. ``rst_n`` reaches the partition through the clear of the top
-synchronizer, so its partition budget in ``func`` is the top's 500 ps,
-100 ps for that clear to the synchronizer's buffered output at SS, and the
-segment: 650 ps. The layout flow keeps the half-period rule for it.
+Every partition port is registered inside the partition, ``quad_ready``
+behind its gate from ``rst_n``, so the top adds one wire segment to each
+partition path. The segment is taken as 50 ps (about 100 um of buffered M4
+and M5 wire with one BUFx4 stage). The partition's budgets are the top's
+budget for the same signal plus that segment: 450 ps for ``quad_*``, 550
+ps for the ports that face top logic (half the period plus the segment),
+and 40% of the period plus the segment in ``shift``. The assertion of
+``rst_n`` reaches the partition through the top port's 500 ps, the port's
+input and hold buffers, the clear of the top synchronizer and the top's
+reset net, so its partition budget for the fall in ``func`` is 1,000 ps.
+The release comes from the synchronizer's flip-flop within the half-period
+budget, which the layout flow also uses for the fall.
 
 9.2 Clock trees and hold
 ------------------------

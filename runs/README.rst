@@ -83,6 +83,11 @@ reset bypass, A    64287d8+    txu_front  final         -35.6     -0.5    +7.5  
 reset bypass, A    64287d8+    top        final         -99.0     -0.1    +2.3   -         -     -       ``reset_assertion.rst``
 reset timed, A     1ac19b6     txu_front  sign-off      -651.5    -390.5  +6.1   3         0     8,559   ``reset_assertion.rst``
 reset timed, B     1ac19b6     txu_front  sign-off      -657.7    -396.6  +6.1   3         0     8,581   ``reset_assertion.rst``
+core gates, A      dbf2115     txu_front  final         +16.2     0       +7.7   2         -     8,516   ``core_reset_gates.rst``
+core gates, A      dbf2115     top        final         +22.5     0       +7.3   23        -     14,973  ``core_reset_gates.rst``
+release 1.4, A     692dd79     txu_front  sign-off      +23.5     0       +7.1   2         0     8,516   ``core_reset_gates.rst``
+release 1.4, B     c6729db     txu_front  sign-off      +23.8     0       +7.1   2         0     8,545   ``core_reset_gates.rst``
+release 1.4, A     63a49ac     top        sign-off      +23.7     0       +7.3   23        0     14,973  ``core_reset_gates.rst``
 =================  ==========  =========  ============  ========  ======  =====  ========  ====  ======  =================================
 
 2. Model and testbench runs
